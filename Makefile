@@ -6,10 +6,13 @@ SHELL := /bin/bash
 BUILD := build
 PYTHON := python3
 THREADS := 4
+# detailed routing runs at a pinned 8 threads, every other stage at THREADS
+ROUTE_THREADS := 8
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 YOSYS := env TMPDIR=/tmp yosys -q
 OPENROAD := env TMPDIR=/tmp FLOW_THREADS=$(THREADS) openroad -exit -no_init -no_splash -threads $(THREADS)
+OPENROAD_ROUTE := env TMPDIR=/tmp FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -no_init -no_splash -threads $(ROUTE_THREADS)
 
 # a stage reruns when the content of its inputs or the tools change, never for a date alone
 TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)

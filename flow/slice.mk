@@ -7,7 +7,7 @@ SLICE_MODES := func shift capture bist
 
 .PHONY: slice slice-synth slice-floorplan slice-pdn slice-place slice-check ci-slice
 
-slice: slice-place
+slice: slice-final
 slice-synth: $(SLICE)/synth.v
 slice-floorplan: $(SLICE)/floorplan.odb
 slice-pdn: $(SLICE)/pdn.odb
@@ -71,11 +71,12 @@ $(SLICE)/reports/place.png: $(SLICE)/place.odb scripts/layout_png.py
 	klayout -zz -r scripts/layout_png.py -rd placed=$(SLICE)/place.def -rd lefs="$(SLICE_LEFS)" -rd png=$@
 
 # back end after placement
-.PHONY: slice-scan slice-cts slice-route slice-final
+.PHONY: slice-scan slice-cts slice-route slice-eco slice-final
 
 slice-scan: $(SLICE)/scan.odb
 slice-cts: $(SLICE)/cts.odb
 slice-route: $(SLICE)/route.odb
+slice-eco: $(SLICE)/eco.odb
 slice-final: $(SLICE)/final.odb $(SLICE)/final.gds
 
 $(SLICE)/scan.odb: $(SLICE)/stamps/scan
@@ -91,15 +92,23 @@ $(SLICE)/stamps/cts: $(SLICE)/scan.odb flow/slice/cts.tcl flow/slice/reports.tcl
 	$(stamp) --settings flow/slice/settings.tcl:cts
 
 $(SLICE)/route.odb: $(SLICE)/stamps/route
-	$(OPENROAD) -log $(SLICE)/logs/route.log flow/slice/route.tcl
+	$(OPENROAD_ROUTE) -log $(SLICE)/logs/route.log flow/slice/route.tcl
 
 $(SLICE)/stamps/route: $(SLICE)/cts.odb flow/slice/route.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl:route
 
+# timing repair on the routed slice from its extracted parasitics
+$(SLICE)/eco.odb: $(SLICE)/stamps/eco
+	FLOW_EXTRACT_STAGE=route $(OPENROAD) -log $(SLICE)/logs/extract_route.log flow/slice/extract.tcl
+	$(OPENROAD_ROUTE) -log $(SLICE)/logs/eco.log flow/slice/eco.tcl
+
+$(SLICE)/stamps/eco: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+	$(stamp) --settings flow/slice/settings.tcl:eco
+
 $(SLICE)/final.odb: $(SLICE)/stamps/final
 	$(OPENROAD) -log $(SLICE)/logs/final.log flow/slice/final.tcl
 
-$(SLICE)/stamps/final: $(SLICE)/route.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+$(SLICE)/stamps/final: $(SLICE)/eco.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl
 
 # GDS with the platform's layer map, the memories as black boxes

@@ -8,7 +8,7 @@ import sys
 # prints "name value" for the common settings and those of the stage and the stages before it,
 # or for every setting when no known stage is named
 SETTINGS_DUMP = r"""
-set stages {synth floorplan pdn place scan cts route}
+set stages {synth floorplan pdn place scan cts route eco final}
 set index [lsearch $stages [lindex $argv 1]]
 set later [expr {$index < 0 ? {} : [lrange $stages [expr {$index + 1}] end]}]
 set before [concat [info globals] before]

@@ -3,7 +3,7 @@ source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # every gap in the rows filled
 filler_placement $route_fill_cells

@@ -77,3 +77,6 @@ set cts_clock_slew_limit 60
 
 set route_layer_adjustment 0.25
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+set eco_setup_margin 5
+set eco_hold_margin 8
