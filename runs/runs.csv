@@ -20,3 +20,5 @@ slice-rtl-timing-2,macsec_slice,place,-20.2,-755,-13.8,0,,6511,21038
 slice-place-5,macsec_slice,place,-13.0,-124,-13.8,0,,6298,19946
 top-place-5,macsec_top,place,0.0,0,9.6,0,,4318,28224
 slice-cts-1,macsec_slice,cts,3.3,0,8.9,,,7276,19946
+slice-route-1,macsec_slice,route,0.1,0,10.0,0,215,,
+netsim-bringup,both,netsim,,,,,,
