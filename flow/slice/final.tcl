@@ -11,6 +11,21 @@ check_placement -verbose
 global_connect
 check_supplies 0
 
+# Scan insertion named some nets exactly as the cells that drive them, which a Verilog module
+# and SPEF can't tell apart, so those nets take a suffix before the views are written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} continue
+    if {[$block findNet ${name}_net] ne "NULL"} {
+        error "net ${name}_net exists already"
+    }
+    $net rename ${name}_net
+    incr renamed
+}
+puts "nets renamed apart from their cells: $renamed"
+
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog $build_dir/final.v
