@@ -23,3 +23,4 @@ slice-cts-1,macsec_slice,cts,3.3,0,8.9,,,7276,19946
 slice-route-1,macsec_slice,route,0.1,0,10.0,0,215,,
 netsim-bringup,both,netsim,,,,,,
 checks-bringup,both,checks,-606,,-129,,,
+slice-ir-1,macsec_slice,ir,,,,,,

@@ -20,8 +20,10 @@ set slice_db [setting CHECK_SLICE_DB $build_dir/final.odb]
 set top_reports [setting CHECK_TOP_REPORTS build/macsec_top/reports]
 set top_settings [setting CHECK_TOP_SETTINGS flow/top/settings.tcl]
 set work [setting CHECK_WORK build/checks/ir]
+# shares at 1.25 times full-rate power, from the specification's power grid table
 set limit_total_pct 3.0
-set limit_slice_pct 0.4
+set limit_slice_pct 0.5
+set limit_top_pct 2.5
 set problems {}
 
 # the top's load, supply and strap pitch, read apart from the slice's settings
@@ -30,7 +32,7 @@ if {[catch {$top eval [list source $top_settings]} message]} {
     puts "FAIL ir drop: can't read $top_settings: $message"
     exit 1
 }
-foreach name {supply_voltage pdn_ir_load_scale pdn_ir_slice_power pdn_ir_limit_pct pdn_m7_pitch} {
+foreach name {supply_voltage pdn_ir_load_scale pdn_ir_slice_power pdn_m7_pitch} {
     if {![$top eval [list info exists $name]]} {
         puts "FAIL ir drop: $top_settings sets no $name"
         exit 1
@@ -61,8 +63,26 @@ if {![file exists $slice_db]} {
 }
 file mkdir $work
 read_db $slice_db
-read_libraries typical $vts
-source $platform_dir/setRC.tcl
+
+# Read no Liberty. analyze_power_grid adds the timer's own power estimate to every power set
+# below and prints only the set figure, so the kit's resistances are put into the technology
+# instead (setRC.tcl gives kilohms a micron or a cut, the solver reads ohms a square or a cut).
+set tech [ord::get_db_tech]
+set channel [open $platform_dir/setRC.tcl]
+set layers [regexp -all -inline -line {^set_layer_rc -(layer|via) (\S+) -resistance (\S+)} [read $channel]]
+close $channel
+if {![llength $layers]} {
+    puts "FAIL ir drop: no layer resistance in $platform_dir/setRC.tcl"
+    exit 1
+}
+foreach {-> kind name kohms} $layers {
+    set layer [$tech findLayer $name]
+    set ohms [expr {1000.0 * $kohms}]
+    if {$kind eq "layer"} {
+        set ohms [expr {$ohms * [$layer getWidth] / double([$tech getDbUnitsPerMicron])}]
+    }
+    $layer setResistance $ohms
+}
 
 # Memories at 1.5 mW each, the rest of the slice's planned power spread over the logic by cell
 # area, all scaled to the target load. Activity from the timer is not used, because the top's
@@ -161,7 +181,7 @@ foreach net {VDD VSS} {
         lappend figures -
     }
     puts [format "%-5s %16s %16s %16s %7.1f%%" $net {*}$figures $limit_total_pct]
-    foreach level {slice top} limit [list $limit_slice_pct $pdn_ir_limit_pct] {
+    foreach level {slice top} limit [list $limit_slice_pct $limit_top_pct] {
         set drop [set ${level}_drop($net)]
         if {$drop ne "" && 100.0 * $drop / $supply_voltage > $limit} {
             lappend problems [format "%s %s %.2f%% over its share of %.1f%%" $level $net [expr {100.0 * $drop / $supply_voltage}] $limit]
@@ -177,4 +197,4 @@ if {[llength $problems]} {
     exit 1
 }
 puts [format "PASS ir drop: worst rail %.2f%% with both levels added, limit %.1f%% (slice %.1f%%, top %.1f%%)" \
-    [expr {100.0 * $worst / $supply_voltage}] $limit_total_pct $limit_slice_pct $pdn_ir_limit_pct]
+    [expr {100.0 * $worst / $supply_voltage}] $limit_total_pct $limit_slice_pct $limit_top_pct]
