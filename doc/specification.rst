@@ -475,6 +475,20 @@ All channels are 10 um or less.
 A channel between slices holds one M5 strap pair and a 1.08 um keep-out on each side, and the slices' positions are snapped to 0.576 um so that their M5 pins land on the top's tracks.
 The north and south gaps hold only the port buffers and the short wires to the descriptor pins.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands in ``rtl/`` since the change that set ``ROB_DEPTH`` to 59, and the outlines below are fixed from here on.
+
+=========  ======================================  ==================================
+Level      Die (um)                                Core (um)
+=========  ======================================  ==================================
+slice      120.96 x 120.96, sized for 52%          119.88 x 119.88, 0.54 um margin
+top        524.16 x 315.36                         two rows of four slices and the spine
+=========  ======================================  ==================================
+
+A later change to the RTL needs a written reason from a failing test, a sign-off report or a review row, and it must keep these outlines and the slice's pins.
+
 Power grid
 ----------
 

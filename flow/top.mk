@@ -27,13 +27,13 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 $(TOP)/stamps/synth: $(TOP_DESIGN) $(TOP_RTL) flow/top/synth.tcl flow/common/asap7.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:synth
 
-# the slice as the top sees it, from the placed slice, one corner a session
+# the slice as the top sees it, from the slice with its chains and tree, one corner a session
 $(TOP)/slice/macsec_slice.lef: $(TOP)/slice/macsec_slice_slow.lib
 $(TOP)/slice/macsec_slice_%.lib: $(TOP)/stamps/slice
 	@mkdir -p $(TOP)/logs
 	FLOW_CORNER=$* $(OPENROAD) -log $(TOP)/logs/slice_$*.log flow/top/abstract.tcl
 
-$(TOP)/stamps/slice: $(SLICE)/place.odb flow/top/abstract.tcl $(TOP_COMMON) $(SLICE_SDC) FORCE
+$(TOP)/stamps/slice: $(SLICE)/cts.odb flow/top/abstract.tcl $(TOP_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/top/settings.tcl
 
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
@@ -83,3 +83,83 @@ $(TOP)/stamps/ir: $(TOP)/place.odb flow/top/ir.tcl $(TOP_COMMON) $(TOP_SDC) FORC
 
 runs/macsec_top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 	FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
+
+# back end after placement
+.PHONY: top-scan top-cts top-route top-final top-slice-final top-gds top-final-picture
+
+top-scan: $(TOP)/scan.odb
+top-cts: $(TOP)/cts.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb $(TOP)/reports/final_timing.rpt
+top-slice-final: $(TOP_SLICE_FINAL_VIEWS)
+top-gds: $(TOP)/final.gds
+top-final-picture: runs/macsec_top_final.png
+
+# The slice's chain report and GDS are hashed into the stamps but are no prerequisites, so that
+# a top target never starts a slice stage.
+TOP_SLICE_CHAINS := $(SLICE)/reports/scan_chains.rpt
+TOP_SLICE_GDS := $(SLICE)/final.gds
+
+$(TOP)/scan.odb: $(TOP)/stamps/scan
+	$(OPENROAD) -log $(TOP)/logs/scan.log flow/top/scan.tcl
+
+$(TOP)/stamps/scan: $(TOP)/place.odb flow/top/scan.tcl flow/common/scan.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(TOP_SLICE_CHAINS) --value "$(TOOL_VERSIONS)" \
+	  --settings flow/top/settings.tcl:scan
+
+$(TOP)/cts.odb: $(TOP)/stamps/cts
+	$(OPENROAD) -log $(TOP)/logs/cts.log flow/top/cts.tcl
+
+$(TOP)/stamps/cts: $(TOP)/scan.odb flow/top/cts.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(stamp) --settings flow/top/settings.tcl:cts
+
+# The top routes at THREADS, not ROUTE_THREADS, because the slice's detailed routing may hold
+# that many cores at the same time.
+$(TOP)/route.odb: $(TOP)/stamps/route
+	$(OPENROAD) -log $(TOP)/logs/route.log flow/top/route.tcl
+
+$(TOP)/stamps/route: $(TOP)/cts.odb flow/top/route.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(stamp) --settings flow/top/settings.tcl:route
+
+$(TOP)/final.odb: $(TOP)/stamps/final
+	$(OPENROAD) -log $(TOP)/logs/final.log flow/top/final.tcl
+
+$(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
+	$(stamp) --settings flow/top/settings.tcl:route
+
+# The routed slice as the final timing sees it, one corner a session. Its outline and pins are
+# those of its tree, so only the timing is redone when it changes. The slice's final database and
+# parasitics are hashed, not prerequisites, so that no slice stage is started from here.
+TOP_SLICE_FINAL_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP)/slice_final/macsec_slice_$(corner).lib)
+
+$(TOP)/slice_final/macsec_slice_%.lib: $(TOP)/stamps/slice_final
+	@mkdir -p $(TOP)/logs
+	FLOW_CORNER=$* FLOW_SLICE_STAGE=final $(OPENROAD) -log $(TOP)/logs/slice_final_$*.log flow/top/abstract.tcl
+
+$(TOP)/stamps/slice_final: flow/top/abstract.tcl $(TOP_COMMON) $(SLICE_SDC) FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(SLICE)/final.odb $(SLICE)/final.spef \
+	  --value "$(TOOL_VERSIONS)" --settings flow/top/settings.tcl
+
+$(TOP)/reports/final_timing.rpt: $(TOP)/stamps/final_timing
+	$(OPENROAD) -log $(TOP)/logs/final_timing.log flow/top/final_timing.tcl
+
+$(TOP)/stamps/final_timing: $(TOP)/final.odb $(TOP_SLICE_FINAL_VIEWS) flow/top/final_timing.tcl flow/slice/reports.tcl \
+  $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(stamp) --settings flow/top/settings.tcl
+
+# GDS with the platform's layer map, the slices from their own GDS
+TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(TOP)/slice/macsec_slice.lef
+TOP_CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP)/final.gds: $(TOP)/stamps/gds
+	klayout -zz -r flow/top/gds.py -rd design=$(TOP)/final.def -rd technology_file=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_CELL_GDS)" -rd blocks=$(TOP_SLICE_GDS) \
+	  -rd top=macsec_top -rd empty='fake.*' -rd out=$@
+
+$(TOP)/stamps/gds: $(TOP)/final.odb flow/top/gds.py FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) $(TOP_SLICE_GDS) $(TOP)/slice/macsec_slice.lef --value "$(TOOL_VERSIONS)"
+
+# picture of the routed top
+runs/macsec_top_final.png: $(TOP)/final.odb flow/top/picture.tcl
+	FLOW_PICTURE=$@ FLOW_PICTURE_STAGE=final QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/top/picture.tcl > $(TOP)/logs/picture_final.log 2>&1

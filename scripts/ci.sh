@@ -19,10 +19,10 @@ step() {
   fi
 }
 
-# function at both levels, mutants included, beside the slice flow
-signoff run signoff/macsec_top.toml --only lock,design,bench,mutants --out build/signoff/ci_top -j 5 > build/ci/signoff_top.log 2>&1 &
+# function at both levels, mutants and coverage included, beside the slice flow
+signoff run signoff/macsec_top.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_top -j 5 > build/ci/signoff_top.log 2>&1 &
 top_job=$!
-signoff run signoff/macsec_slice.toml --only lock,design,bench,mutants --out build/signoff/ci_slice -j 5 > build/ci/signoff_slice.log 2>&1 &
+signoff run signoff/macsec_slice.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci_slice -j 5 > build/ci/signoff_slice.log 2>&1 &
 slice_job=$!
 
 # slice flow through placement, with the floorplan and scan-target check

@@ -86,7 +86,7 @@ driver = "BUFx4_ASAP7_75t_L"
 name = "macsec_slice"
 lef = "build/macsec_top/slice/macsec_slice.lef"
 gds = "build/macsec_slice/final.gds"
-lib = { slow = "build/macsec_top/slice/macsec_slice_slow.lib", typical = "build/macsec_top/slice/macsec_slice_typical.lib", fast = "build/macsec_top/slice/macsec_slice_fast.lib" }
+lib = { slow = "build/macsec_top/slice_final/macsec_slice_slow.lib", typical = "build/macsec_top/slice_final/macsec_slice_typical.lib", fast = "build/macsec_top/slice_final/macsec_slice_fast.lib" }
 
 # kit memories inside the slice, with the project's own models
 [[macro]]

@@ -2,13 +2,50 @@ source flow/common/asap7.tcl
 source flow/common/openroad.tcl
 source flow/top/settings.tcl
 
+# FLOW_SLICE_STAGE=final: the routed slice for the top's final timing
+if {[info exists ::env(FLOW_SLICE_STAGE)] && $::env(FLOW_SLICE_STAGE) eq "final"} {
+    set slice_source $final_slice_source
+    set slice_spef $final_slice_spef
+    set slice_views_dir $final_slice_views_dir
+}
+
 # one corner a session, since with several loaded every view gets the slow clock-to-output
 set corner $::env(FLOW_CORNER)
 read_db $slice_source
 read_libraries $corner $vts
-read_constraints $slice_constraints
+
+# A timing model counts the input ports' driving cell into every arc (25 ps), which hides hold
+# at the top. The views are written from a copy of the constraints without set_driving_cell.
+proc copy_without_driver {file folder} {
+    set channel [open $file]
+    set lines {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_driving_cell\M} $line]} continue
+        if {[regexp {^(\s*source\s+)(constraints/\S+)\s*$} $line -> command included]} {
+            set line "$command[copy_without_driver $included $folder]"
+        }
+        lappend lines $line
+    }
+    close $channel
+    set copy $folder/[file tail $file]
+    set channel [open $copy w]
+    puts -nonewline $channel [join $lines \n]
+    close $channel
+    return $copy
+}
+set sdc_folder $slice_views_dir/sdc_$corner
+file mkdir $sdc_folder
+read_constraints [copy_without_driver $slice_constraints $sdc_folder]
+
+# routed slice: its own extracted parasitics; earlier stages: placement estimates
 source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+if {$slice_spef ne "" && [file exists $slice_spef]} {
+    read_spef $slice_spef
+} elseif {$slice_spef ne ""} {
+    error "$slice_spef is missing"
+} else {
+    estimate_parasitics -placement
+}
 
 # Before the tree is built, registers hang straight on the clock port's net, whose delay would
 # enter the model as clock tree latency (over a nanosecond). The model of an unbuilt clock keeps
@@ -23,9 +60,6 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# The top drives these pins itself. The slice's own driving cell would be counted into every
-# arc of the model (25 ps), so the inputs are driven ideally here.
-set_drive 0 [all_inputs]
 
 # Both writers escape the brackets of bus bits, so that the top's netlist, whose slice ports are
 # vectors, matches neither view. The brackets are restored, and the timing model's bits, which it
@@ -119,5 +153,14 @@ if {$ideal_clock} {
 if {$corner eq "slow"} {
     set lef $slice_views_dir/$slice_master.lef
     write_abstract_lef -bloat_occupied_layers $lef
-    write_text $lef [read_unescaped $lef]
+
+    # The south row is placed mirrored (MX) to face the spine. write_abstract_lef declares no
+    # symmetry, so it is added here, after SIZE as LEF orders them. With SYMMETRY ahead of SIZE,
+    # KLayout placed the mirrored slices of the GDS a slice height too low.
+    set text [read_unescaped $lef]
+    set count [regsub {\n(\s*)(SIZE [^;\n]*;)\n} $text "\n\\1\\2\n\\1SYMMETRY X Y ;\n" text]
+    if {$count != 1} {
+        error "$lef: no SIZE line to add the symmetry after"
+    }
+    write_text $lef $text
 }

@@ -7,7 +7,8 @@ set dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
 # hardened slice
 set slice_master macsec_slice
 set slice_instance_pattern {u_slice_([0-7])}
-set slice_source build/macsec_slice/place.odb
+set slice_source build/macsec_slice/cts.odb
+set slice_spef ""
 set slice_constraints constraints/macsec_slice_func.sdc
 set slice_views_dir build/macsec_top/slice
 
@@ -78,5 +79,45 @@ set max_supply_layer M9
 
 # placement
 set place_density 0.55
-# the slice views come from the placed slice, before scan insertion
-set place_slice_chains_stitched 0
+# the slice views come from the slice with its chains and tree built
+set place_slice_chains_stitched 1
+
+# scan
+set scan_chains 8
+set scan_balance 0.02
+set scan_slice_order {0 1 2 3 7 6 5 4}
+set scan_slice_chain_report build/macsec_slice/reports/scan_chains.rpt
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_mux_cell AO22x1_ASAP7_75t_L
+set scan_inverter INVx2_ASAP7_75t_L
+set scan_enable_root_buffer BUFx16f_ASAP7_75t_L
+set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
+set scan_enable_leaf_tile 8.0
+set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
+set scan_enable_branch_tile 32.0
+set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
+set scan_enable_trunk_tile 128.0
+set scan_chain_end_exclusions {*.meta*}
+
+# clock tree
+set cts_wire_layer M5
+set cts_root_buffer BUFx12_ASAP7_75t_L
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set cts_hold_margin 10
+set cts_cluster_size 12
+set cts_cluster_diameter 30
+set cts_max_wire_length 100
+set cts_slice_middle_buffer BUFx16f_ASAP7_75t_L
+set cts_slice_trunk_step 130
+set cts_slice_tolerance 12
+set cts_slice_delay_limit 8
+set cts_clock_slew_limit 60
+
+# routing and final
+set route_layer_adjustment 0.25
+set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# final timing on the routed slice's own views, whose outline and pins are those of its tree
+set final_slice_source build/macsec_slice/final.odb
+set final_slice_spef build/macsec_slice/final.spef
+set final_slice_views_dir build/macsec_top/slice_final

@@ -1,0 +1,271 @@
+source flow/common/asap7.tcl
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/slice/reports.tcl
+
+read_db $build_dir/scan.odb
+set block [ord::get_db_block]
+
+# slow and fast corners, both seen by repair
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [cell_libs $corner $vts] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
+}
+read_constraints constraints/macsec_top_flow.sdc
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+foreach pattern $dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+}
+
+set root [$block findNet clk]
+
+# The builder puts the clock gates, the slices and the TAP's clock multiplexer on one tree and
+# balances it against the registers' tree with delay buffers. The multiplexer's gate took every
+# register to about 900 ps that way, so it is taken off clk while the tree is built. The slices'
+# clock pins come off as well and get a tree of their own.
+set slice_pins {}
+set gate_pins {}
+foreach iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend slice_pins $iterm
+    } elseif {![$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend gate_pins $iterm
+    }
+}
+if {[llength $slice_pins] != [llength [get_cells -filter "ref_name == $slice_master"]]} {
+    error "[llength $slice_pins] slice clock pins are on the clock port's net"
+}
+foreach iterm [concat $slice_pins $gate_pins] {
+    $iterm disconnect
+}
+
+# Leaf clusters smaller than the builder's own, because the spine's registers lie in a long strip
+# and its clusters broke the clock slew limit. A gate's long output wire is buffered after.
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load \
+    -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+repair_clock_nets -max_wire_length $cts_max_wire_length
+
+# The TAP's multiplexer goes back on the port's net, where the clock is earliest, because its
+# gates delay the TAP's registers by as much as a branch of the tree.
+foreach iterm $gate_pins {
+    $iterm connect $root
+}
+
+proc clock_buffer {name x y input {master ""}} {
+    global block cts_root_buffer
+    if {$master eq ""} {
+        set master $cts_root_buffer
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    [$buffer findITerm Y] connect $output
+    return $output
+}
+
+proc centre {shape} {
+    set box [$shape getBBox]
+    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# The slices branch off the clock where the builder's tree first splits, so that slices and
+# registers share the wire from the west pin as far as they can. That point is found from the
+# port through the buffer with the most registers below it.
+proc sequential_sinks {net} {
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && ![$master isBlock]} {
+            incr count
+        } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    incr count [sequential_sinks [$output getNet]]
+                }
+            }
+        }
+    }
+    return $count
+}
+
+proc buffer_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads [$iterm getInst]
+        }
+    }
+    return $loads
+}
+
+set branch $root
+while {[llength [set loads [buffer_loads $branch]]] == 1} {
+    set branch [[[lindex $loads 0] findITerm Y] getNet]
+}
+if {![llength $loads]} {
+    error "the clock port's net drives no buffer of the tree"
+}
+set branch_point [centre [lindex [$root getBTerms] 0]]
+foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set branch_point [centre [$iterm getInst]]
+    }
+}
+lassign $branch_point branch_x branch_y
+puts [format "slice tree from %s at %.1f %.1f, %d registers below it" [$branch getName] $branch_x $branch_y [sequential_sinks $branch]]
+
+# Slice tree: repeaters along the spine's centre line to its middle, a hub in each half, a
+# buffer for each column of slices between them, and the column's north and south clock pins
+# on wires of equal length.
+set pins {}
+foreach iterm $slice_pins {
+    lappend pins [list $iterm {*}[centre $iterm]]
+}
+set pins [lsort -real -index 1 $pins]
+set spine_x [mean [lmap pin $pins {lindex $pin 1}]]
+set spine_y [mean [lmap pin $pins {lindex $pin 2}]]
+set net [clock_buffer slice_clock_head $branch_x $branch_y $branch]
+set steps [expr {int(ceil(abs($spine_x - $branch_x) / $cts_slice_trunk_step))}]
+for {set step 1} {$step < $steps} {incr step} {
+    set x [expr {$branch_x + $step * ($spine_x - $branch_x) / $steps}]
+    set net [clock_buffer slice_clock_trunk_$step $x $spine_y $net]
+}
+set middle [clock_buffer slice_clock_middle $spine_x $spine_y $net $cts_slice_middle_buffer]
+set half [expr {[llength $pins] / 2}]
+foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] side {west east} {
+    set columns {}
+    foreach pin $group {
+        dict lappend columns [format %.0f [lindex $pin 1]] $pin
+    }
+    set hub [clock_buffer slice_clock_$side [mean [lmap pin $group {lindex $pin 1}]] $spine_y $middle]
+    dict for {column column_pins} $columns {
+        set net [clock_buffer slice_clock_${side}_$column [mean [lmap pin $column_pins {lindex $pin 1}]] \
+            [mean [lmap pin $column_pins {lindex $pin 2}]] $hub]
+        foreach pin $column_pins {
+            [lindex $pin 0] connect $net
+        }
+    }
+}
+
+# The slices' registers must meet the mean latency of the top's own at the slow corner. A delay
+# buffer goes at the head of whichever side is early, until they are within the tolerance.
+# register_latency brings the timing up to date, so it comes before the slices' arrivals
+proc slice_offset {} {
+    set latency [register_latency clk slow]
+    return [expr {[mean [slice_pin_arrivals slow]] + [slice_insertion slow] - $latency}]
+}
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set delays 0
+while {abs([set offset [slice_offset]]) > $cts_slice_tolerance} {
+    if {$delays == $cts_slice_delay_limit} {
+        error [format "the slices' registers are still %.1f ps off the top's after %d delay buffers" $offset $delays]
+    }
+    set name slice_clock_delay_$delays
+    if {$offset < 0} {
+        set input [[[$block findInst slice_clock_head] findITerm A] getNet]
+        set moved [list [[$block findInst slice_clock_head] findITerm A]]
+    } else {
+        set input $branch
+        set head_input [[$block findInst slice_clock_head] findITerm A]
+        set moved {}
+        foreach iterm [$branch getITerms] {
+            if {[$iterm isInputSignal] && $iterm ne $head_input} {
+                lappend moved $iterm
+            }
+        }
+    }
+    foreach iterm $moved {
+        $iterm disconnect
+    }
+    set net [clock_buffer $name $branch_x $branch_y $input]
+    foreach iterm $moved {
+        $iterm connect $net
+    }
+    if {$offset > 0} {
+        set branch $net
+    }
+    puts [format "slices %.1f ps off the top's registers: %s on the %s side" $offset $name [expr {$offset < 0 ? "slice" : "register"}]]
+    incr delays
+    estimate_parasitics -placement
+}
+puts [format "slices %.1f ps off the top's registers at the slow corner, %d delay buffers" [slice_offset] $delays]
+
+global_connect
+detailed_placement
+
+# Port budgets count from the mean arrival of the built tree, so the constraints are read
+# again once the wires are estimated.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints constraints/macsec_top_flow.sdc
+
+set reports $build_dir/reports
+write_report $reports/cts_before_repair.rpt {
+    report_corners {slow fast}
+}
+
+repair_timing -setup -repair_tns 100
+
+# A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
+for {set pass 0} {$pass < 3} {incr pass} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break
+    repair_timing -hold -hold_margin $cts_hold_margin
+}
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+write_report $reports/cts_timing.rpt {
+    report_tns
+    report_wns
+    report_worst_slack -max
+    report_worst_slack -min
+    report_corners {slow fast}
+    report_clock_skew -setup
+    report_clock_skew -hold
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
+    report_checks -path_delay min -group_path_count 5 -digits 1
+}
+write_report $reports/cts_area.rpt {
+    report_design_area
+    report_cell_usage -verbose
+}
+write_report $reports/cts_electrical.rpt {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+report_clock_tree $reports/cts_clock.rpt clk $cts_clock_slew_limit
+
+report_slice_clock $reports/cts_clock.rpt {slow fast}
+
+# The flow's constraints leave test_mode free, so the TAP's registers and latches see both clocks
+# through their multiplexer. Only they may be multiply clocked.
+set tap_pins [lmap pin [all_registers -clock tck -clock_pins] {regsub -all {\W} [get_full_name $pin] {\\&}}]
+check_constrained $reports/cts_setup.rpt \
+    [concat {{Warning: There are [0-9]+ register/latch pins with multiple clocks\.}} $tap_pins] \
+    "behind the TAP's clock multiplexer while test_mode is free"
+check_memories
+check_supplies
+write_db $build_dir/cts.odb

@@ -1,0 +1,96 @@
+source flow/common/asap7.tcl
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+source flow/top/views.tcl
+source flow/slice/reports.tcl
+
+read_db $build_dir/cts.odb
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [cell_libs $corner $vts] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer $cts_wire_layer
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints constraints/macsec_top_flow.sdc
+foreach pattern $dont_use {
+    set_dont_use [get_lib_cells */$pattern]
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+
+# The router's closing table gives the overflow, and a missing table stops the stage.
+proc overflow_of {log} {
+    set rows [regexp -all -inline -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $log]
+    if {![llength $rows]} {
+        error "no overflow table in the global router's output"
+    }
+    return [lindex $rows end]
+}
+
+# Global routing stops the stage on any overflow that it cannot remove, and its
+# congestion report then shows where.
+set reports $build_dir/reports
+utl::teeStringBegin
+global_route -congestion_report_file $reports/route_congestion.rpt -verbose
+set overflow [overflow_of [utl::teeStringEnd]]
+
+estimate_parasitics -global_routing
+write_report $reports/route_global.rpt {
+    report_corners {slow fast}
+}
+
+# repair on global-route parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100
+
+# A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
+for {set pass 0} {$pass < 3} {incr pass} {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break
+    repair_timing -hold -hold_margin $cts_hold_margin
+}
+detailed_placement
+check_placement -verbose
+global_connect
+utl::teeStringBegin
+global_route -end_incremental -congestion_report_file $reports/route_congestion_repair.rpt -verbose
+set repair_overflow [overflow_of [utl::teeStringEnd]]
+
+estimate_parasitics -global_routing
+write_report $reports/route_repaired.rpt {
+    report_corners {slow fast}
+    report_design_area
+}
+
+# ASAP7's technology LEF has no antenna rules and the kit has no diode cell, so there is
+# nothing to repair. The check stays, and a finding stops the stage.
+if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
+    error "antenna violations after global routing, see $reports/route_antennas_global.rpt"
+}
+
+# The router's last count of violations, and a log without one stops the stage.
+utl::teeStringBegin
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+set log [utl::teeStringEnd]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {![llength $counts]} {
+    error "no count of violations in the detailed router's output"
+}
+set violations [lindex $counts end]
+set channel [open $reports/route_summary.rpt w]
+puts $channel "global route overflow: $overflow, after repair: $repair_overflow"
+puts $channel "router violations: $violations"
+close $channel
+if {[check_antennas -report_file $reports/route_antennas.rpt]} {
+    error "antenna violations after detailed routing, see $reports/route_antennas.rpt"
+}
+
+check_supplies 0
+write_db $build_dir/route.odb
