@@ -102,13 +102,13 @@ $(SLICE)/eco.odb: $(SLICE)/stamps/eco
 	FLOW_EXTRACT_STAGE=route $(OPENROAD) -log $(SLICE)/logs/extract_route.log flow/slice/extract.tcl
 	$(OPENROAD_ROUTE) -log $(SLICE)/logs/eco.log flow/slice/eco.tcl
 
-$(SLICE)/stamps/eco: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+$(SLICE)/stamps/eco: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/common/names.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl:eco
 
 $(SLICE)/final.odb: $(SLICE)/stamps/final
 	$(OPENROAD) -log $(SLICE)/logs/final.log flow/slice/final.tcl
 
-$(SLICE)/stamps/final: $(SLICE)/eco.odb flow/slice/final.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+$(SLICE)/stamps/final: $(SLICE)/eco.odb flow/slice/final.tcl flow/common/names.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl
 
 # GDS with the platform's layer map, the memories as black boxes

@@ -24,5 +24,6 @@ slice-route-1,macsec_slice,route,0.1,0,10.0,0,215,,
 netsim-bringup,both,netsim,,,,,,
 checks-bringup,both,checks,-606,,-129,,,
 slice-ir-1,macsec_slice,ir,,,,,,
-slice-route-2,macsec_slice,route,0.1,0,10.0,0,8,,
+slice-route-2,macsec_slice,route,-43.4,-869,10.0,0,0,,
 top-route-1,macsec_top,route,-418.3,-359628,3.9,0,,,
+slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,

@@ -2,29 +2,17 @@ source flow/common/asap7.tcl
 source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
+source flow/common/names.tcl
 
 read_db $build_dir/eco.odb
 
 # every gap in the rows filled
-filler_placement $route_fill_cells
+filler_placement $final_fill_cells
 check_placement -verbose
 global_connect
 check_supplies 0
 
-# Scan insertion named some nets exactly as the cells that drive them, which a Verilog module
-# and SPEF can't tell apart, so those nets take a suffix before the views are written.
-set block [ord::get_db_block]
-set renamed 0
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
-    if {[$block findNet ${name}_net] ne "NULL"} {
-        error "net ${name}_net exists already"
-    }
-    $net rename ${name}_net
-    incr renamed
-}
-puts "nets renamed apart from their cells: $renamed"
+rename_nets_apart_from_cells
 
 write_db $build_dir/final.odb
 write_def $build_dir/final.def

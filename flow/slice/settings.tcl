@@ -78,5 +78,10 @@ set cts_clock_slew_limit 60
 set route_layer_adjustment 0.25
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-set eco_setup_margin 5
-set eco_hold_margin 8
+set eco_repair 0
+set eco_setup_margin 0
+set eco_hold_margin 2
+set eco_route_iterations 8
+
+# fill of every flavour, because the placer fills beside each cell with its own implant
+set final_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
