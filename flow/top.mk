@@ -124,7 +124,7 @@ $(TOP)/stamps/route: $(TOP)/cts.odb flow/top/route.tcl flow/slice/reports.tcl $(
 $(TOP)/final.odb: $(TOP)/stamps/final
 	$(OPENROAD) -log $(TOP)/logs/final.log flow/top/final.tcl
 
-$(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
+$(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl flow/common/names.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:route
 
 # The routed slice as the final timing sees it, one corner a session. Its outline and pins are

@@ -64,14 +64,4 @@ write_report $reports/final_clock_slew.rpt {
     report_check_types -max_slew -scenes typical -max_count 5
 }
 
-# routed length of signal and clock nets
-set length 0
-foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    incr length [[$net getWire] getLength]
-}
-set channel [open $reports/final_wires.rpt w]
-puts $channel [format "routed wire length: %.0f um" [ord::dbu_to_microns $length]]
-close $channel
-
 check_constrained $reports/final_setup.rpt
