@@ -9,8 +9,11 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Scale bar" visible true
-save_image -area $area -resolution 0.25 $::env(FLOW_PICTURE)
+save_image -area $area -resolution 0.4 $::env(FLOW_PICTURE)
+# An error leaves the GUI open, so a picture too large for the repository exits by hand.
 if {[file size $::env(FLOW_PICTURE)] >= 200000} {
-    error "$::env(FLOW_PICTURE) is [file size $::env(FLOW_PICTURE)] bytes"
+    puts "$::env(FLOW_PICTURE) is [file size $::env(FLOW_PICTURE)] bytes"
+    file delete $::env(FLOW_PICTURE)
+    exit 1
 }
 exit

@@ -24,8 +24,11 @@ if {$stage eq "place"} {
     # signal and clock wires of the top over the slices' outlines
     save_image -area $area -resolution 0.6 $::env(FLOW_PICTURE)
 }
+# An error leaves the GUI open, so a picture too large for the repository exits by hand.
 if {[file size $::env(FLOW_PICTURE)] >= 200000} {
-    error "$::env(FLOW_PICTURE) is [file size $::env(FLOW_PICTURE)] bytes"
+    puts "$::env(FLOW_PICTURE) is [file size $::env(FLOW_PICTURE)] bytes"
+    file delete $::env(FLOW_PICTURE)
+    exit 1
 }
 
 if {$stage eq "place"} {
