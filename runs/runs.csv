@@ -27,3 +27,4 @@ slice-ir-1,macsec_slice,ir,,,,,,
 slice-route-2,macsec_slice,route,-43.4,-869,10.0,0,0,,
 top-route-1,macsec_top,route,-418.3,-359628,3.9,0,,,
 slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,
+slice-signoff-1,macsec_slice,signoff,-43.4,-869,-44.2,0,0,4508,19940

@@ -46,6 +46,17 @@ ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains and lockup latches are stitched after placement; the RTL ties scan_out low"
 
+# scan structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one at every change of clock branch, added by scan insertion"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "test_mode belongs to the slice's scan interface, and the slice's clock gates take scan_en, so no slice logic reads it"
+
 # port budgets of the slice, derived from the top's in the specification
 [[timing.port]]
 name = ["din_*"]

@@ -81,6 +81,12 @@ load_ff = 4
 name = ["clk", "tck", "rst_n", "trst_n"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# scan structure
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, at every change of clock branch and at every partition crossing, added by scan insertion"
+
 # hardened slice, eight copies
 [[macro]]
 name = "macsec_slice"
