@@ -85,6 +85,8 @@ runs/macsec_top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 	FLOW_PICTURE=$@ QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui flow/top/picture.tcl > $(TOP)/logs/picture.log 2>&1
 
 # back end after placement
+TOP_SLICE_FINAL_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP)/slice_final/macsec_slice_$(corner).lib)
+
 .PHONY: top-scan top-cts top-route top-final top-slice-final top-gds top-final-picture
 
 top-scan: $(TOP)/scan.odb
@@ -130,8 +132,6 @@ $(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl flow/common/names.tcl f
 # The routed slice as the final timing sees it, one corner a session. Its outline and pins are
 # those of its tree, so only the timing is redone when it changes. The slice's final database and
 # parasitics are hashed, not prerequisites, so that no slice stage is started from here.
-TOP_SLICE_FINAL_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP)/slice_final/macsec_slice_$(corner).lib)
-
 $(TOP)/slice_final/macsec_slice_%.lib: $(TOP)/stamps/slice_final
 	@mkdir -p $(TOP)/logs
 	FLOW_CORNER=$* FLOW_SLICE_STAGE=final $(OPENROAD) -log $(TOP)/logs/slice_final_$*.log flow/top/abstract.tcl

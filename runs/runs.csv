@@ -25,6 +25,6 @@ netsim-bringup,both,netsim,,,,,,
 checks-bringup,both,checks,-606,,-129,,,
 slice-ir-1,macsec_slice,ir,,,,,,
 slice-route-2,macsec_slice,route,-43.4,-869,10.0,0,0,,
-top-route-1,macsec_top,route,-418.3,-359628,3.9,0,,,
+top-route-1,macsec_top,final,-338.7,-204340,-23.3,0,0,,
 slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,
 slice-signoff-1,macsec_slice,signoff,-43.4,-869,-44.2,0,0,4508,19940

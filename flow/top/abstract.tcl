@@ -155,8 +155,7 @@ if {$corner eq "slow"} {
     write_abstract_lef -bloat_occupied_layers $lef
 
     # The south row is placed mirrored (MX) to face the spine. write_abstract_lef declares no
-    # symmetry, so it is added here, after SIZE as LEF orders them. With SYMMETRY ahead of SIZE,
-    # KLayout placed the mirrored slices of the GDS a slice height too low.
+    # symmetry, so it is added here, after SIZE as LEF orders them.
     set text [read_unescaped $lef]
     set count [regsub {\n(\s*)(SIZE [^;\n]*;)\n} $text "\n\\1\\2\n\\1SYMMETRY X Y ;\n" text]
     if {$count != 1} {

@@ -94,14 +94,14 @@ proc sequential_sinks {net} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [$inst getMaster]
-        if {[$master isSequential] && ![$master isBlock]} {
-            incr count
-        } elseif {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
+        if {[regexp {^(BUF|INV|ICG)} [$master getName]]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     incr count [sequential_sinks [$output getNet]]
                 }
             }
+        } elseif {[$master isSequential] && ![$master isBlock]} {
+            incr count
         }
     }
     return $count

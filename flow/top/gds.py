@@ -5,8 +5,9 @@ import sys
 import pya
 
 # design (a DEF), technology_file, lefs, cells, blocks, top, empty and out come from klayout's -rd options.
-# The LEF paths are given whole, because the .lyt's own paths count from the DEF's folder
-# and a DEF read from elsewhere then loses its vias with only a warning.
+# The LEF paths are made absolute, because KLayout counts relative ones from the DEF's folder. A
+# LEF that it can't find leaves its macro without a size, with only a warning, and the mirrored
+# slices then land a slice height too low.
 absent = [path for path in blocks.split() if not os.path.isfile(path)]
 for path in absent:
     print(f"ERROR: {path} is missing, so the hardened blocks have no layout")
@@ -16,7 +17,7 @@ if absent:
 technology = pya.Technology()
 technology.load(technology_file)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()

@@ -40,6 +40,7 @@ proc register_latency {clock corner} {
 # arrival of clk at each slice's clock pin, in ps
 proc slice_pin_arrivals {corner} {
     global slice_master
+    sta::worst_slack_cmd max
     set slices [get_cells -filter "ref_name == $slice_master"]
     set arrivals {}
     foreach inst $slices {
