@@ -71,7 +71,14 @@ set_output_delay {*}$outside -max $test [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # test access port
-set tap_outside [at_mean_arrival tck]
+# Where tck clocks the TAP, it reaches the TAP's registers only as the generated clock of the
+# multiplexer's inverting gate, so the ports count from that clock's falling edge, which is the
+# rising edge of tck.
+if {[info exists tap_master] && $tap_master eq "tck"} {
+    set tap_outside [concat [at_mean_arrival tap_clk] -clock_fall]
+} else {
+    set tap_outside [at_mean_arrival tck]
+}
 set tap [expr {0.4 * $tck_period}]
 set_input_delay {*}$tap_outside -max $tap [get_ports {tms tdi}]
 set_input_delay {*}$tap_outside -min 0 [get_ports {tms tdi}]
