@@ -1,0 +1,24 @@
+top-signoff-1
+=============
+
+The first full sign-off of the top, ``signoff run signoff/macsec_top.toml --record`` on the final database and GDS of top-route-1 in all five modes, with the slices as the routed slice's views and GDS, and the TAP constraints that count the ports from the generated TAP clock.
+
+Lock, design, bench, coverage, mutants, size, structure, grid, macros, placement, parasitics and corners passed, and every mode's constraints were read after the tree, which the earlier TAP reference had stopped.
+
+===========  ============================================================================================================
+Check        Finding
+===========  ============================================================================================================
+gatesim      both netlists lack the RTL's vector ports (``din0_data`` and 17 more), because synthesis splits the ports
+power, ir    not run, for the same reason
+equiv, rtl   64 slice ``scan_in`` pins are driven by the stitched chains and differ from the synthesized netlist and the
+             RTL; the next state of ``u_cfg_hub.source[2]`` was left undecided
+lvs          24 shorts between pairs of top nets (``net1321`` to ``net1337`` and 23 more)
+slack        setup -168 ps at SS in func (363 endpoints, lockup latches into the slices' ``scan_in``), hold -23.3 ps at SS
+             (``u_slice_4/pnreq_tag[0]`` into the crossbar), -13.9 ps at FF, output hold -9.9 ps at FF on 100 ``dout`` bits
+electrical   41 pins over the 0.32 ns slew limit at SS (worst 0.405 ns), 8 at TT, 12 at FF
+crossings    77 crossings with no ``[[crossing]]`` entry in func, bist and tap (the reset synchronizer of ``rst_n``, the
+             TAP's ``trst_n``, the BIST handshake synchronizers, lockup latches on ``tck`` into ``u_slice_0``)
+===========  ============================================================================================================
+
+The crossings need ``[[crossing]]`` entries for the reset and handshake synchronizers, and the lockup latch on ``tck`` at the end of a top segment points at a chain order that takes a TAP register next to a slice.
+Sign-off's setup figure is better than the flow's -338.7 ps because it times ``scan_en`` and the TAP as the modes hold them.
