@@ -3,7 +3,8 @@ top-signoff-1
 
 The first full sign-off of the top, ``signoff run signoff/macsec_top.toml --record`` on the final database and GDS of top-route-1 in all five modes, with the slices as the routed slice's views and GDS, and the TAP constraints that count the ports from the generated TAP clock.
 
-Lock, design, bench, coverage, mutants, size, structure, grid, macros, placement, parasitics and corners passed, and every mode's constraints were read after the tree, which the earlier TAP reference had stopped.
+Lock, design, bench, coverage, mutants, size, structure, grid, macros, placement, parasitics, corners, DRC (on 340 of the die's 1,696 windows, as the deck samples them), exceptions, constrained and sdc passed, and every mode's constraints were read after the tree, which the earlier TAP reference had stopped.
+The run's last checks (routing, levels, record) had not reported when this record was written, so its verdict is not given here.
 
 ===========  ============================================================================================================
 Check        Finding
@@ -16,6 +17,7 @@ lvs          24 shorts between pairs of top nets (``net1321`` to ``net1337`` and
 slack        setup -168 ps at SS in func (363 endpoints, lockup latches into the slices' ``scan_in``), hold -23.3 ps at SS
              (``u_slice_4/pnreq_tag[0]`` into the crossbar), -13.9 ps at FF, output hold -9.9 ps at FF on 100 ``dout`` bits
 electrical   41 pins over the 0.32 ns slew limit at SS (worst 0.405 ns), 8 at TT, 12 at FF
+clocks       55 of 6,292 clock pins over 60 ps of slew at TT in every mode, worst 92.4 ps in the TAP
 crossings    77 crossings with no ``[[crossing]]`` entry in func, bist and tap (the reset synchronizer of ``rst_n``, the
              TAP's ``trst_n``, the BIST handshake synchronizers, lockup latches on ``tck`` into ``u_slice_0``)
 ===========  ============================================================================================================
