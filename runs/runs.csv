@@ -28,5 +28,5 @@ slice-route-2,macsec_slice,route,-43.4,-869,10.0,0,0,,
 top-route-1,macsec_top,final,-338.7,-204340,-23.3,0,0,,
 slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,
 slice-signoff-1,macsec_slice,signoff,-43.4,-869,-44.2,0,0,4508,19940
-top-signoff-1,macsec_top,signoff,-168.0,,-23.3,0,,,
+top-signoff-1,macsec_top,signoff,-222.7,,-23.3,0,,5781,20450
 checks-final,both,checks,-248.8,,-47.7,,,,
