@@ -4,7 +4,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_flat_timing import TAGS, default_inputs, load_script, session
+from check_flat_timing import TAGS, default_inputs, load_script, session, stopped
 
 CORNERS = ["slow", "fast"]
 
@@ -82,7 +82,7 @@ def measure(args, level, corner):
         netlists = [args.top_netlist or netlists[0], slice_netlist]
         spefs = [(".", (args.top_spef or spefs[0][1]).format(corner=corner, tag=TAGS[corner]))] + [(path, slice_spef) for path, _ in spefs[1:]]
         design, sdc = "macsec_top", f"constraints/macsec_top_{args.mode}.sdc"
-    script, inputs = load_script(design, netlists, spefs, sdc, corner, args.work)
+    script, inputs = load_script(design, netlists, spefs, sdc, corner)
     if script is None:
         return None, inputs
     text, code = session(args.work, f"{level}_{corner}", script + ARRIVALS, args.threads, args.timeout)
@@ -95,7 +95,7 @@ def measure(args, level, corner):
     ports = {name: float(time) for name, time in re.findall(r"^port (\S+) (\S+)$", text, re.M)}
     missing = re.search(r"^spef names not found (\d+)$", text, re.M)
     if code != 0 or not counted or not period or "all" not in groups or not missing:
-        return None, f"sta stopped with code {code} before its arrival lines ({args.work}/{level}_{corner}.log)"
+        return None, stopped(text, code, "arrival", f"{args.work}/{level}_{corner}.log")
     if int(missing.group(1)):
         return None, f"{missing.group(1)} SPEF names not found ({args.work}/{level}_{corner}.log)"
     return (int(counted.group(1)), int(counted.group(2)), float(period.group(1)), groups, ports), inputs

@@ -19,6 +19,8 @@ INTERFACES = [
     ("dout credit in", "-from", "dout*_credit", 578.0),
 ]
 
+# A connection that the block's netlist has no port for stops the load, because sta only warns
+# and times on with the pin left open (a block with split ports under a top that connects buses).
 # The port budgets take the mean arrival of the built tree, so the parasitics come first.
 # They are read again after the constraints, since a load set later is timed wrongly until then.
 LOAD = r"""
@@ -30,7 +32,15 @@ foreach lib [concat [cell_libs {corner} {{L R SL}}] [memory_libs]] {{
 foreach netlist {{{netlists}}} {{
     read_verilog $netlist
 }}
+sta::redirect_string_begin
 link_design {design}
+set log [sta::redirect_string_end]
+puts $log
+set unbound [regexp -all -inline -line {{^.*instance \S+ port \S+ not found.*$}} $log]
+if {{[llength $unbound]}} {{
+    puts "unbound ports: [llength $unbound]"
+    exit 1
+}}
 
 proc read_parasitics {{}} {{
     foreach {{path file}} {{{spefs}}} {{
@@ -144,66 +154,6 @@ def given_inputs(args, corner):
     return args.netlist, spefs
 
 
-# OpenROAD writes a block's own bus ports as single escaped bits, which no bus connection at
-# its instances can bind. The top's netlist is therefore copied into the work folder with each
-# such connection written bit by bit, and the top's SPEF with those pins escaped alike.
-def split_buses(netlists, work):
-    buses = {}
-    for netlist in netlists[1:]:
-        with open(netlist) as file:
-            for module, ports in re.findall(r"^module (\S+) \((.*?)\);", file.read(), re.M | re.S):
-                for name, index in re.findall(r"\\(\w+)\[(\d+)\]", ports):
-                    buses.setdefault(module, {}).setdefault(name, set()).add(int(index))
-    if not buses:
-        return netlists, set(), ""
-    with open(netlists[0]) as file:
-        text = file.read()
-    problems = []
-    instances = set()
-    count = 0
-
-    def instance(match):
-        nonlocal count
-        ports = buses[match.group(1)]
-        instances.add(match.group(2))
-
-        def bits(connection):
-            name, elements = connection.group(1), [element.strip() for element in connection.group(2).split(",")]
-            indices = sorted(ports.get(name, ()), reverse=True)
-            if len(indices) != len(elements):
-                problems.append(f"{name} has {len(elements)} bits at {match.group(2)} and {len(indices)} in {match.group(1)}")
-                return connection.group(0)
-            return ", ".join(f".\\{name}[{index}] ({element} )" for index, element in zip(indices, elements))
-
-        body, split = re.subn(r"\.(\w+)\(\{([^}]*)\}\)", bits, match.group(3))
-        count += split
-        return f"{match.group(1)} {match.group(2)} ({body});"
-
-    modules = "|".join(re.escape(module) for module in buses)
-    text = re.sub(rf"^\s*({modules}) (\S+) \((.*?)\);", instance, text, flags=re.S | re.M)
-    if problems:
-        return None, set(), "; ".join(sorted(set(problems)))
-    if not count:
-        return netlists, set(), ""
-    os.makedirs(work, exist_ok=True)
-    copy = f"{work}/{os.path.basename(netlists[0])}"
-    with open(copy, "w") as file:
-        file.write(text)
-    return [copy] + netlists[1:], instances, f"{count} bus connections of {netlists[0]} split into bits"
-
-
-def escape_block_pins(spef, instances, work, corner):
-    pattern = re.compile(rf"(?<![\w\\])({'|'.join(re.escape(name) for name in sorted(instances))}):(\w+)\[(\d+)\]")
-    copy = f"{work}/{corner}_{os.path.basename(spef)}"
-    count = 0
-    with open(spef) as source, open(copy, "w") as target:
-        for line in source:
-            line, found = pattern.subn(r"\1:\2\\[\3\\]", line)
-            count += found
-            target.write(line)
-    return copy, count
-
-
 def session(work, name, script, threads, timeout):
     os.makedirs(work, exist_ok=True)
     with open(f"{work}/{name}.tcl", "w") as file:
@@ -218,26 +168,24 @@ def session(work, name, script, threads, timeout):
         return log.read(), result.returncode
 
 
-def load_script(design, netlists, spefs, sdc, corner, work):
+def load_script(design, netlists, spefs, sdc, corner):
     missing = [file for file in netlists + [file for _, file in spefs] + [sdc] if not os.path.isfile(file)]
     if missing:
         return None, f"missing {', '.join(sorted(set(missing)))}"
-    read, instances, split = split_buses(netlists, work)
-    if read is None:
-        return None, split
-    read_spefs = spefs
-    if instances and spefs and spefs[0][0] == ".":
-        top, escaped = escape_block_pins(spefs[0][1], instances, work, corner)
-        read_spefs = [(".", top)] + spefs[1:]
-        split += f", {escaped} block pins escaped in a copy of {spefs[0][1]}"
-    script = LOAD.format(corner=corner, netlists=" ".join(read), design=design,
-                         spefs=" ".join(f"{path} {file}" for path, file in read_spefs), sdc=sdc)
+    script = LOAD.format(corner=corner, netlists=" ".join(netlists), design=design,
+                         spefs=" ".join(f"{path} {file}" for path, file in spefs), sdc=sdc)
     described = [f"netlists {' '.join(netlists)}"]
     if spefs:
         described.append(f"parasitics {spefs[0][1]}" + (f" and {len(spefs) - 1} copies of {spefs[1][1]}" if len(spefs) > 1 else ""))
     else:
         described.append("no parasitics")
-    return script, "; ".join(described + ([split] if split else []))
+    return script, "; ".join(described)
+
+
+# why the load script gave up, when it says
+def stopped(text, code, lines, log):
+    reason = re.search(r"^(unbound ports|unmatched): \d+$", text, re.M)
+    return f"sta stopped with code {code} before its {lines} lines{', ' + reason.group(0) if reason else ''} ({log})"
 
 
 # Names in a SPEF that sta could not place, and loaded drivers without or with partial
@@ -255,7 +203,7 @@ def run(args, mode, corner):
     netlists, spefs = given_inputs(args, corner) if args.netlist else default_inputs(corner)
     if args.no_parasitics:
         spefs = []
-    script, inputs = load_script(args.design, netlists, spefs, args.sdc.format(mode=mode), corner, args.work)
+    script, inputs = load_script(args.design, netlists, spefs, args.sdc.format(mode=mode), corner)
     if script is None:
         return None, inputs
     interfaces = " ".join(f"{{{label}}} {option} {{{patterns}}}" for label, option, patterns, _ in INTERFACES)
@@ -267,7 +215,7 @@ def run(args, mode, corner):
     ports = {label: (setup, hold) for label, setup, hold in re.findall(r"^interface \{(.+)\} (\S+) (\S+)$", text, re.M)}
     counts = annotation(text)
     if code != 0 or set(figures) != {"max", "min"} or not period or len(ports) != len(INTERFACES) or counts is None:
-        return None, f"sta stopped with code {code} before its slack lines ({args.work}/{mode}_{corner}.log)"
+        return None, stopped(text, code, "slack", f"{args.work}/{mode}_{corner}.log")
     figures["annotation"] = counts
     figures["period"] = float(period.group(1))
     figures["ports"] = ports

@@ -213,21 +213,12 @@ def command_wrap(arguments):
         for names in pins.values():
             nets.update(names)
     clashes = {name for master, name, pins in module.instances if name in nets}
-
-    # A block whose pins are connected bit by bit is bound to its own netlist, which has ports of
-    # the same names. Connected by vectors, it is bound to the wrapper of that netlist.
-    bitwise = set()
-    for master, name, pins in module.instances:
-        if master in arguments.blocks and any(BIT.match(pin) for pin in pins):
-            bitwise.add(master)
     instance_line = re.compile(r"^(\s*)([A-Za-z_][A-Za-z0-9_]*)(\s+)(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)(\s*\()")
 
     def rename(match):
         indent, master, space, name, rest = match.groups()
         if master in ("module", "input", "output", "inout", "wire"):
             return match.group(0)
-        if master in bitwise:
-            master = f"{master}_netlist"
         if name.lstrip("\\").rstrip() in clashes:
             name = escaped(name.lstrip("\\").rstrip() + "_cell")
         return f"{indent}{master}{space}{name}{rest}"
@@ -235,8 +226,7 @@ def command_wrap(arguments):
     text = "\n".join(instance_line.sub(rename, line) for line in text.split("\n"))
     with open(f"{arguments.out}/netlist.v", "w") as handle:
         handle.write(text)
-    print(f"{arguments.netlist}: {len(module.instances)} cells, {len(clashes)} renamed for a net of the same name, "
-          f"blocks bound bit by bit: {' '.join(sorted(bitwise)) or 'none'}")
+    print(f"{arguments.netlist}: {len(module.instances)} cells, {len(clashes)} renamed for a net of the same name")
 
     # the module again with vector ports, for the benches and for a parent connected by vectors
     rows = port_bits(module)
@@ -320,7 +310,6 @@ def main():
     wrap.add_argument("netlist")
     wrap.add_argument("module")
     wrap.add_argument("out", help="folder")
-    wrap.add_argument("--blocks", nargs="*", default=[], help="masters that have netlists of their own")
 
     lengths = commands.add_parser("lengths", help="chain lengths and polarity from the scan reports")
     lengths.add_argument("--slice-report", required=True)

@@ -137,7 +137,7 @@ shift-top)
         lengths=(--top-report "$top_report" --slices 8)
     fi
     prepare "$slice_netlist" macsec_slice "$run_dir/slice"
-    prepare "$top_netlist" macsec_top "$run_dir/top" --blocks macsec_slice
+    prepare "$top_netlist" macsec_top "$run_dir/top"
     python3 scripts/netlist_sim.py lengths --slice-report "$slice_report" "${lengths[@]}" \
         --out "$run_dir/chains.txt" >> "$log" 2>&1 || finish 1 "FAIL: $(tail -1 "$log")"
     build scan_shift_tb "$run_dir/sim" tb/netlist/scan_shift_tb.sv "$run_dir/top/scan_dut.v" \
@@ -161,7 +161,7 @@ bist-top)
     need "$slice_netlist" "slice netlist"
     need "$top_netlist" "top netlist"
     prepare "$slice_netlist" macsec_slice "$run_dir/slice"
-    prepare "$top_netlist" macsec_top "$run_dir/top" --blocks macsec_slice
+    prepare "$top_netlist" macsec_top "$run_dir/top"
     build bist_top_tb "$run_dir/sim" tb/netlist/bist_top_tb.sv "$run_dir/top/ports.v" "$run_dir/top/netlist.v" \
         "$run_dir/slice/ports.v" "$run_dir/slice/netlist.v" "${models[@]}"
     status=0
@@ -193,7 +193,7 @@ four-state)
         view slice reset_slice_tb tb/netlist/reset_slice_tb.sv "$run_dir/slice/ports.v" \
             "$run_dir/slice/netlist.v" "${models[@]}"
         if [[ -s $top_netlist ]]; then
-            prepare "$top_netlist" macsec_top "$run_dir/top" --blocks macsec_slice
+            prepare "$top_netlist" macsec_top "$run_dir/top"
             view top reset_top_tb tb/netlist/reset_top_tb.sv "$run_dir/top/ports.v" "$run_dir/top/netlist.v" \
                 "$run_dir/slice/ports.v" "$run_dir/slice/netlist.v" "${models[@]}"
         else

@@ -112,8 +112,10 @@ proc band_of {points} {
     return [expr {max(0.27, sqrt(2.0 * $area / [llength $points]))}]
 }
 
-# Loads that share a square tile of the core move behind one buffer at their centre.
-proc buffer_tiles {net master tile prefix} {
+# Loads that share a square tile of the core move behind one buffer at their centre. With
+# max_loads above zero, a tile with more loads is cut, in row order, into groups of at most
+# that many, each behind a buffer of its own.
+proc buffer_tiles {net master tile prefix {max_loads 0}} {
     set tiles {}
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -123,17 +125,30 @@ proc buffer_tiles {net master tile prefix} {
     set index 0
     dict for {key loads} $tiles {
         if {[llength $loads] < 2} continue
-        set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
-        set buffer [add_cell $master ${prefix}_$index $x $y]
-        [$buffer findITerm A] connect $net
-        set branch [add_net ${prefix}_$index]
-        [$buffer findITerm Y] connect $branch
-        foreach load $loads {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $branch
+        set groups [list $loads]
+        if {$max_loads > 0 && [llength $loads] > $max_loads} {
+            set ordered [lsort -real -index 2 [lsort -real -index 1 $loads]]
+            set count [expr {([llength $ordered] + $max_loads - 1) / $max_loads}]
+            set groups {}
+            for {set group 0} {$group < $count} {incr group} {
+                set first [expr {$group * [llength $ordered] / $count}]
+                set last [expr {($group + 1) * [llength $ordered] / $count - 1}]
+                lappend groups [lrange $ordered $first $last]
+            }
         }
-        incr index
+        foreach group $groups {
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            set buffer [add_cell $master ${prefix}_$index $x $y]
+            [$buffer findITerm A] connect $net
+            set branch [add_net ${prefix}_$index]
+            [$buffer findITerm Y] connect $branch
+            foreach load $group {
+                set iterm [lindex $load 0]
+                $iterm disconnect
+                $iterm connect $branch
+            }
+            incr index
+        }
     }
 }

@@ -22,7 +22,26 @@ initialize_floorplan -site $site -die_area [list 0 0 $die $die] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # synthesis buffers and shared ties
+# A buffer between two ports must stay, or both ports end on one net. The slice's own LVS
+# accepts that, and the top's reads it as a short between two of its nets (dout_data[116] to
+# dout_data[101] and two more pairs in top-signoff-1).
+set port_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set ported 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [llength [$net getBTerms]]} {
+            incr ported
+        }
+    }
+    if {$ported == 2} {
+        lappend port_buffers [get_cells [$inst getName]]
+    }
+}
+set_dont_touch $port_buffers
 remove_buffers
+unset_dont_touch $port_buffers
 repair_tie_fanout -separation 5 [lindex $synth_tie_low 0]/[lindex $synth_tie_low 1]
 repair_tie_fanout -separation 5 [lindex $synth_tie_high 0]/[lindex $synth_tie_high 1]
 

@@ -16,6 +16,8 @@ constrain_pins $floorplan_pins
 place_pins -hor_layers M4 -ver_layers M5
 
 global_placement -timing_driven -routability_driven -density $place_density
+# every input meets a buffer at its pin first (the clock and unloaded test ports excepted)
+buffer_ports -inputs -buffer_cell $place_port_buffer
 estimate_parasitics -placement
 repair_design
 detailed_placement

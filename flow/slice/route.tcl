@@ -19,7 +19,11 @@ set ::clock_tree_built 1
 read_constraints constraints/macsec_slice_flow.sdc
 set_dont_use $dont_use
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
-set_global_routing_layer_adjustment $place_signal_layers $route_layer_adjustment
+# Crowded M2 and M3 slow detailed routing most, so they keep more of their tracks free
+# (slice-route-2 took 29 minutes and left 19,203 violations after the first iteration at 0.25).
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Global routing stops the stage on any overflow that it cannot remove, and its
 # congestion report then shows where.
@@ -31,15 +35,16 @@ write_report $reports/route_global.rpt {
     report_corners {slow fast}
 }
 
-# repair on global-route parasitics
+# Repair on global-route parasitics, with margins for what the slice lost between global
+# route and extraction in the first pass (slice-route-2: 43 ps of setup, 54 ps of hold).
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin
 
 # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
 for {set pass 0} {$pass < 3} {incr pass} {
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break
-    repair_timing -hold -hold_margin $cts_hold_margin
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $route_hold_margin} break
+    repair_timing -hold -hold_margin $route_hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -1,129 +1,14 @@
 source flow/common/asap7.tcl
 source flow/common/openroad.tcl
 source flow/slice/settings.tcl
+source flow/common/scan.tcl
 
 read_db $build_dir/place.odb
 set db [ord::get_db]
 set block [ord::get_db_block]
 
-proc plain {name} {
-    return [string map {\\ {}} $name]
-}
-
-proc location {inst} {
-    set box [$inst getBBox]
-    return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-        [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc add_cell {master name x y} {
-    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    return $inst
-}
-
-proc add_net {name} {
-    return [odb::dbNet_create [ord::get_db_block] $name]
-}
-
-# a tie cell's net with nothing else on it goes with the cell
-proc drop_tie {net} {
-    if {$net eq "NULL"} return
-    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    if {[llength $loads] || [llength [$net getBTerms]]} return
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![string match TIE* [[$inst getMaster] getName]]} {
-            error "[plain [$net getName]] is driven by [plain [$inst getName]], not a tie cell"
-        }
-        odb::dbInst_destroy $inst
-    }
-    odb::dbNet_destroy $net
-}
-
-# Ordered by a boustrophedon in bands of the given height, in whichever of the four
-# reflections starts nearest the point given.
-proc snake {points band start} {
-    set best {}
-    foreach {flip_x flip_y} {1 1 -1 1 1 -1 -1 -1} {
-        set keyed {}
-        foreach point $points {
-            lassign $point item x y
-            set row [expr {int(floor($flip_y * $y / $band))}]
-            lappend keyed [list $row [expr {($row % 2 ? -1 : 1) * $flip_x * $x}] $point]
-        }
-        set order [lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}]
-        lassign [lindex $order 0] item x y
-        set distance [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]
-        if {![llength $best] || $distance < [lindex $best 0]} {
-            set best [list $distance $order]
-        }
-    }
-    return [lindex $best 1]
-}
-
-# Loads that share a square tile of the core move behind one buffer at their centre.
-proc buffer_tiles {net master tile prefix} {
-    set tiles {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        lassign [location [$iterm getInst]] x y
-        dict lappend tiles [expr {int($x / $tile)}],[expr {int($y / $tile)}] [list $iterm $x $y]
-    }
-    set index 0
-    dict for {key loads} $tiles {
-        if {[llength $loads] < 2} continue
-        set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
-        set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
-        set buffer [add_cell $master ${prefix}_$index $x $y]
-        [$buffer findITerm A] connect $net
-        set branch [add_net ${prefix}_$index]
-        [$buffer findITerm Y] connect $branch
-        foreach load $loads {
-            set iterm [lindex $load 0]
-            $iterm disconnect
-            $iterm connect $branch
-        }
-        incr index
-    }
-}
-
-proc band_of {points} {
-    set xs [lmap point $points {lindex $point 1}]
-    set ys [lmap point $points {lindex $point 2}]
-    set area [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + 1) * ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1)}]
-    return [expr {max(0.27, sqrt(2.0 * $area / [llength $points]))}]
-}
-
 # scan twins, same name, place and orientation
-set registers {}
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match DFFHQN* $master]} continue
-    set twin [regsub {^DFFHQN} $master SDFH]
-    if {[$db findMaster $twin] eq "NULL"} {
-        error "[plain [$inst getName]]: $master has no scan twin $twin"
-    }
-    set name [$inst getName]
-    lassign [$inst getLocation] x y
-    set orient [$inst getOrient]
-    set nets {}
-    foreach pin {CLK D QN} {
-        dict set nets $pin [[$inst findITerm $pin] getNet]
-    }
-    odb::dbInst_destroy $inst
-    set scan [odb::dbInst_create $block [$db findMaster $twin] $name]
-    $scan setLocation $x $y
-    $scan setOrient $orient
-    $scan setPlacementStatus PLACED
-    dict for {pin net} $nets {
-        if {$net ne "NULL"} {
-            [$scan findITerm $pin] connect $net
-        }
-    }
-    lappend registers $scan
-}
+set registers [swap_scan_twins]
 if {![llength $registers]} {
     error "no DFFHQN flop in the placed database"
 }
@@ -148,7 +33,7 @@ foreach inst [$block getInsts] {
     $test connect $enable
     incr gates
 }
-buffer_tiles $enable $scan_enable_leaf_buffer $scan_enable_leaf_tile scan_en_leaf
+buffer_tiles $enable $scan_enable_leaf_buffer $scan_enable_leaf_tile scan_en_leaf $scan_enable_leaf_loads
 buffer_tiles $enable $scan_enable_branch_buffer $scan_enable_branch_tile scan_en_branch
 
 # registers grouped by clock branch, groups and their registers in place order
@@ -194,8 +79,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 set latches 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [lindex $cuts $chain] start end
-    set in_port [$block findBTerm "scan_in\\\[$chain\\\]"]
-    set out_port [$block findBTerm "scan_out\\\[$chain\\\]"]
+    set in_port [$block findBTerm "scan_in\[$chain\]"]
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
     lassign [location [lindex [$in_port getBPins] 0]] x y
     set buffer [add_cell $scan_port_buffer scan_in_port_buffer_$chain $x $y]
     [$buffer findITerm A] connect [$in_port getNet]
@@ -229,7 +114,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     lassign [location [lindex [$out_port getBPins] 0]] x y
     set buffer [add_cell $scan_port_buffer scan_out_port_buffer_$chain $x $y]
     [$buffer findITerm A] connect $previous
-    set port_net [add_net "scan_out\\\[$chain\\\]"]
+    set port_net [add_net "scan_out\[$chain\]"]
     $out_port connect $port_net
     [$buffer findITerm Y] connect $port_net
 }
@@ -249,21 +134,12 @@ global_connect
 
 # Each chain is traced back from its scan_out through buffers and latches. A register
 # must share its clock branch with the register that it feeds, or with the latch between them.
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
 set lengths {}
 set lines {}
 set seen 0
 set latch_total 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set flops 0
     set chain_latches 0
     set downstream ""

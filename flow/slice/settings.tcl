@@ -52,11 +52,15 @@ set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
+# M5 straps of their own over the memories, whose M4 supply bars one core strap fed
+set pdn_memory_m5_pitch 2.7
+set pdn_memory_m5_offset 1.35
 
 set place_density 0.55
 set place_signal_layers M2-M6
 set place_clock_layers M4-M6
 set place_layer_adjustment 0.25
+set place_port_buffer BUFx2_ASAP7_75t_L
 
 set scan_chains 8
 set scan_balance 0.02
@@ -64,6 +68,8 @@ set scan_lockup_cell DLLx1_ASAP7_75t_L
 set scan_port_buffer BUFx2_ASAP7_75t_L
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_leaf_tile 8.0
+# a dense tile of registers holds about a hundred: more loads than BUFx4 drives within the slew limit
+set scan_enable_leaf_loads 24
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
 set scan_enable_branch_tile 32.0
 set scan_chain_end_exclusions {*.meta*}
@@ -75,13 +81,23 @@ set cts_memory_levels 2
 set cts_hold_margin 10
 set cts_clock_slew_limit 60
 
-set route_layer_adjustment 0.25
+set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15}
+set route_setup_margin 45
+set route_hold_margin 30
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-set eco_repair 0
-set eco_setup_margin 0
-set eco_hold_margin 2
+set eco_setup_flavours {R L SL}
+set eco_setup_passes 4
+# their slow and fast views differ in arcs, and the timer crashes after such a swap
+set eco_setup_keep {HA* XNOR2* XOR2*}
+set eco_setup_margin 5
+set eco_hold_margin 5
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_delay 11
+set eco_hold_buffer_delay_slow 25
+set eco_clock_slew_limit 60
 set eco_route_iterations 8
+set eco_route_attempts 4
 
 # fill of every flavour, because the placer fills beside each cell with its own implant
 set final_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
