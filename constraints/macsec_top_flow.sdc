@@ -19,3 +19,8 @@ source constraints/macsec_top_common.sdc
 # the gating check on the TAP's clock multiplexer would draw a chain of hold buffers, and the
 # recovery checks of the TAP's falling-edge registers, half a core period, would draw repair.
 set_false_path -from [get_ports test_mode]
+
+# Every mode in which tck clocks the TAP holds scan_en at 0, and the port's paths to the TAP's
+# registers are still timed on clk through the multiplexer. Only their tck captures are left out,
+# which otherwise lead the flow's setup repair (420 ps over in the first pass).
+set_false_path -from [get_ports scan_en] -to [get_clocks tck]

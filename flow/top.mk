@@ -5,7 +5,8 @@ TOP_COMMON := flow/common/asap7.tcl flow/common/openroad.tcl flow/top/views.tcl
 TOP_SDC := $(wildcard constraints/macsec_top_*.sdc)
 TOP_MODES := func shift capture bist tap
 TOP_CORNERS := slow typical fast
-TOP_SLICE_VIEWS := $(TOP)/slice/macsec_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/slice/macsec_slice_$(corner).lib)
+TOP_SLICE_VIEWS := $(TOP)/slice/macsec_slice.lef $(foreach corner,$(TOP_CORNERS),$(TOP)/slice/macsec_slice_$(corner).lib \
+  $(TOP)/slice/macsec_slice_$(corner)_ideal.lib)
 
 .PHONY: top top-synth top-slice top-floorplan top-pdn top-place top-check top-modes top-ir top-picture
 
@@ -27,8 +28,10 @@ $(TOP)/synth.v: $(TOP)/stamps/synth
 $(TOP)/stamps/synth: $(TOP_DESIGN) $(TOP_RTL) flow/top/synth.tcl flow/common/asap7.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:synth
 
-# the slice as the top sees it, from the slice with its chains and tree, one corner a session
+# the slice as the top sees it, from the slice with its chains and tree, one corner a session,
+# with an ideal clock for the stages before the top's tree and with its own tree after
 $(TOP)/slice/macsec_slice.lef: $(TOP)/slice/macsec_slice_slow.lib
+$(TOP)/slice/macsec_slice_%_ideal.lib: $(TOP)/slice/macsec_slice_%.lib ;
 $(TOP)/slice/macsec_slice_%.lib: $(TOP)/stamps/slice
 	@mkdir -p $(TOP)/logs
 	FLOW_CORNER=$* $(OPENROAD) -log $(TOP)/logs/slice_$*.log flow/top/abstract.tcl

@@ -80,6 +80,12 @@ proc write_text {file text} {
 proc group_buses {file} {
     set text [read_unescaped $file]
 
+    # A slice with bus ports gets its buses from the writer, and a second grouping would break them.
+    if {[regexp {\n\s*bus\("} $text]} {
+        write_text $file $text
+        return
+    }
+
     set pins {}
     set position 0
     while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{} $text match name]} {
@@ -140,15 +146,94 @@ proc group_buses {file} {
     write_text $file $result
 }
 
+proc shift_values {block delta} {
+    set result ""
+    set position 0
+    foreach range [regexp -all -inline -indices {(?:cell_rise|cell_fall|rise_constraint|fall_constraint)\([^)]*\)\s*\{[^\}]*\}} $block] {
+        lassign $range first last
+        append result [string range $block $position [expr {$first - 1}]]
+        set table [string range $block $first $last]
+        set shifted ""
+        set at 0
+        set values [lindex [regexp -inline -indices {values\([^)]*\)} $table] 0]
+        foreach number [regexp -all -inline -indices -start [lindex $values 0] -- {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?} \
+            [string range $table 0 [lindex $values 1]]] {
+            lassign $number from to
+            append shifted [string range $table $at [expr {$from - 1}]]
+            append shifted [format %.5f [expr {[string range $table $from $to] + $delta}]]
+            set at [expr {$to + 1}]
+        }
+        append result $shifted [string range $table $at end]
+        set position [expr {$last + 1}]
+    }
+    append result [string range $block $position end]
+    return $result
+}
+
+# Later internal clock by the given time: clock-to-output and hold arcs and the clock tree paths
+# grow by it, and setup arcs shrink. Returns the count of arcs moved.
+proc shift_clock_arcs {file delta} {
+    set signs {rising_edge 1 falling_edge 1 hold_rising 1 hold_falling 1 removal_rising 1 removal_falling 1
+        min_clock_tree_path 1 max_clock_tree_path 1 setup_rising -1 setup_falling -1 recovery_rising -1 recovery_falling -1}
+    set text [read_unescaped $file]
+    set result ""
+    set position 0
+    set moved 0
+    while {[regexp -indices -start $position {timing\(\)\s*\{} $text match]} {
+        set start [lindex $match 0]
+        set depth 0
+        for {set end [lindex $match 1]} {$end < [string length $text]} {incr end} {
+            set character [string index $text $end]
+            if {$character eq "\{"} {
+                incr depth
+            } elseif {$character eq "\}"} {
+                incr depth -1
+                if {$depth == 0} break
+            }
+        }
+        set block [string range $text $start $end]
+        append result [string range $text $position [expr {$start - 1}]]
+        if {[regexp {timing_type : (\w+);} $block -> type] && [dict exists $signs $type]
+            && ([string match *_clock_tree_path $type] || [regexp {related_pin : "clk";} $block])} {
+            set block [shift_values $block [expr {[dict get $signs $type] * $delta}]]
+            incr moved
+        }
+        append result $block
+        set position [expr {$end + 1}]
+    }
+    append result [string range $text $position end]
+    write_text $file $result
+    return $moved
+}
+
 file mkdir $slice_views_dir
-set view $slice_views_dir/${slice_master}_$corner.lib
-write_timing_model -library_name ${slice_master}_$corner -cell_name $slice_master $view
-group_buses $view
+
+# The stages before the top's tree (floorplan to scan) time the slice with an ideal clock, like
+# the top's own registers, so their view leaves its insertion delay out of the arcs.
+set ideal_view $slice_views_dir/${slice_master}_${corner}_ideal.lib
+write_timing_model -library_name ${slice_master}_${corner}_ideal -cell_name $slice_master $ideal_view
+group_buses $ideal_view
 if {$ideal_clock} {
-    set text [read_unescaped $view]
+    set text [read_unescaped $ideal_view]
     regsub -all {\n\s*timing\(\) \{\s*timing_sense : positive_unate;\s*timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{[^\}]*\}\s*cell_fall\(scalar\) \{[^\}]*\}\s*\}} $text "" text
-    write_text $view $text
+    write_text $ideal_view $text
     puts "clock tree not built: clock tree latency left out of the model"
+}
+
+# From the top's tree on, the arcs count from the clock pin through the slice's own tree, which
+# the routed slice lengthens by slice_tree_growth.
+set view $slice_views_dir/${slice_master}_$corner.lib
+if {$ideal_clock} {
+    set text [read_unescaped $ideal_view]
+    write_text $view [string map [list ${slice_master}_${corner}_ideal ${slice_master}_$corner] $text]
+} else {
+    set_propagated_clock [all_clocks]
+    write_timing_model -library_name ${slice_master}_$corner -cell_name $slice_master $view
+    group_buses $view
+    if {$slice_spef eq ""} {
+        set growth [dict get $slice_tree_growth $corner]
+        puts [format "clock arcs moved by %.1f ps: %d" $growth [shift_clock_arcs $view $growth]]
+    }
 }
 if {$corner eq "slow"} {
     set lef $slice_views_dir/$slice_master.lef

@@ -48,11 +48,46 @@ foreach iterm [concat $slice_pins $gate_pins] {
     $iterm disconnect
 }
 
+# The lockup latch in front of each slice's scan_in moves onto the slices' tree, at the clock of
+# the slice that it feeds. Its output then has half a period at the slice's pin arrival, where the
+# top's registers, balanced to the slices' insertion, would leave it that much less.
+set crossing_latches {}
+foreach inst [$block getInsts] {
+    if {![string match DLL* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} continue
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend crossing_latches [list [$inst findITerm CLK] [$iterm getInst]]
+            [$inst findITerm CLK] disconnect
+            break
+        }
+    }
+}
+
 # Leaf clusters smaller than the builder's own, because the spine's registers lie in a long strip
 # and its clusters broke the clock slew limit. A gate's long output wire is buffered after.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 repair_clock_nets -max_wire_length $cts_max_wire_length
+
+# The builder delays the TAP's falling-edge registers by some 20 buffers to meet the gated
+# rising-edge ones, which left their half-cycle paths to the clock gates 450 ps short in capture
+# mode. The chain is taken out again, since those paths need the falling edge early instead.
+set bypassed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_*_tck [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    incr bypassed
+}
+puts "delay buffers taken off the TAP's tree: $bypassed"
 
 # The TAP's multiplexer goes back on the port's net, where the clock is earliest, because its
 # gates delay the TAP's registers by as much as a branch of the tree.
@@ -165,6 +200,11 @@ foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]
         }
     }
 }
+foreach latch $crossing_latches {
+    lassign $latch clock slice
+    $clock connect [[$slice findITerm clk] getNet]
+}
+puts "lockup latches on the slices' tree: [llength $crossing_latches]"
 
 # The slices' registers must meet the mean latency of the top's own at the slow corner. A delay
 # buffer goes at the head of whichever side is early, until they are within the tolerance.
@@ -210,6 +250,78 @@ while {abs([set offset [slice_offset]]) > $cts_slice_tolerance} {
 }
 puts [format "slices %.1f ps off the top's registers at the slow corner, %d delay buffers" [slice_offset] $delays]
 
+# The limit holds at the typical corner, where slews are about a quarter below the slow ones, so
+# a net whose sinks exceed 1.2 times the limit at the slow corner is split in two along its
+# longer side, each half behind a buffer of its own. A net with one sink gets a buffer at its
+# driver instead, as a clock gate's long wire to its tree does. The slices' tree is left as balanced.
+proc clock_nets_over {limit} {
+    set found {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set worst 0
+                break
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            lappend found $net
+        }
+    }
+    return $found
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+set splits 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set nets [clock_nets_over [expr {1.2 * $cts_clock_slew_limit}]]
+    if {![llength $nets]} break
+    foreach net $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[centre $iterm]]
+            }
+        }
+        if {[llength $loads] == 1} {
+            set branch [clock_buffer clock_split_$splits {*}[centre [[driver_of $net] getInst]] $net]
+            [lindex $loads 0 0] disconnect
+            [lindex $loads 0 0] connect $branch
+            incr splits
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            set branch [clock_buffer clock_split_$splits [mean [lmap load $group {lindex $load 1}]] \
+                [mean [lmap load $group {lindex $load 2}]] $net]
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $branch
+            }
+            incr splits
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "clock buffers added for slew: $splits"
+
 global_connect
 detailed_placement
 
@@ -225,7 +337,7 @@ write_report $reports/cts_before_repair.rpt {
     report_corners {slow fast}
 }
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -skip_gate_cloning
 
 # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
 for {set pass 0} {$pass < 3} {incr pass} {

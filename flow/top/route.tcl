@@ -23,7 +23,9 @@ foreach pattern $dont_use {
     set_dont_use [get_lib_cells */$pattern]
 }
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # The router's closing table gives the overflow, and a missing table stops the stage.
 proc overflow_of {log} {
@@ -46,15 +48,18 @@ write_report $reports/route_global.rpt {
     report_corners {slow fast}
 }
 
-# repair on global-route parasitics
+# Repair on global-route parasitics. The margins cover what the slice lost between global route
+# and extraction (about 45 ps of setup) and the 4 to 6 ps by which flat timing reads hold worse
+# than this one. The first pass left 41 pins over the slew limit after extraction (up to 405 ps),
+# so the slew and load limits are tightened here. Clock gates are not cloned after the tree.
 global_route -start_incremental
-repair_design
-repair_timing -setup -repair_tns 100
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_gate_cloning
 
 # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
 for {set pass 0} {$pass < 3} {incr pass} {
-    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break
-    repair_timing -hold -hold_margin $cts_hold_margin
+    if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $route_hold_margin} break
+    repair_timing -hold -hold_margin $route_hold_margin
 }
 detailed_placement
 check_placement -verbose

@@ -89,7 +89,7 @@ if {[llength $asynchronous]} {
 }
 set flops [concat $registers $asynchronous]
 
-buffer_tiles $enable $scan_enable_leaf_buffer $scan_enable_leaf_tile scan_en_leaf
+buffer_tiles $enable $scan_enable_leaf_buffer $scan_enable_leaf_tile scan_en_leaf $scan_enable_leaf_loads
 buffer_tiles $enable $scan_enable_branch_buffer $scan_enable_branch_tile scan_en_branch
 buffer_tiles $enable $scan_enable_trunk_buffer $scan_enable_trunk_tile scan_en_trunk
 
@@ -104,7 +104,56 @@ dict for {clock points} $branches {
     set ys [lmap point $points {lindex $point 2}]
     lappend centres [list $clock [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
-set here [location [lindex [[$block findBTerm "scan_in\\\[0\\\]"] getBPins] 0]]
+
+# edge of each branch, from the inverting cells between it and its clock port
+proc inversions {net} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in {clk tck}} {
+            return 0
+        }
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        return -1
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+        set inputs [list [$inst findITerm CLK]]
+    } elseif {[regexp {^(DFF|SDF|DLL|DHL)} $master] || [[$inst getMaster] isBlock]} {
+        return -1
+    } else {
+        set inputs [lmap iterm [$inst getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    }
+    foreach iterm $inputs {
+        if {[$iterm getNet] eq "NULL"} continue
+        set count [inversions [$iterm getNet]]
+        if {$count >= 0} {
+            return [expr {$count + [regexp {^(INV|AOI|OAI|NAND|NOR)} $master]}]
+        }
+    }
+    return -1
+}
+set falling {}
+foreach clock [dict keys $branches] {
+    set count [inversions [$block findNet $clock]]
+    if {$count < 0} {
+        error "clock branch [plain $clock] leads back to neither clk nor tck"
+    }
+    dict set falling $clock [expr {$count % 2}]
+}
+
+# A rising-edge register feeding a falling-edge one already has half a cycle of hold margin,
+# and a latch between them would add a shift cycle, so none is placed there.
+proc needs_latch {from to} {
+    global falling
+    if {$from eq $to} {
+        return 0
+    }
+    return [expr {[dict get $falling $from] || ![dict get $falling $to]}]
+}
+
+set here [location [lindex [[$block findBTerm "scan_in\[0\]"] getBPins] 0]]
 set order {}
 foreach centre [snake $centres [band_of $centres] $here] {
     set clock [lindex $centre 0]
@@ -128,32 +177,45 @@ proc excluded {inst} {
     return 0
 }
 
-set count [llength $order]
-set window [expr {int($scan_balance * $count / $scan_chains / 2) - 1}]
-set cuts {}
-set start 0
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set end [expr {($chain + 1) * $count / $scan_chains}]
-    if {$chain < $scan_chains - 1} {
-        for {set offset 0} {$offset <= $window} {incr offset} {
-            set found 0
-            foreach candidate [list [expr {$end - $offset}] [expr {$end + $offset}]] {
-                if {$candidate <= $start + 1 || $candidate >= $count} continue
-                if {[lindex $order [expr {$candidate - 1}] 1] ne [lindex $order $candidate 1]} {
-                    set end $candidate
-                    set found 1
-                    break
+proc cut_order {window} {
+    global order scan_chains
+    set count [llength $order]
+    set cuts {}
+    set start 0
+    for {set chain 0} {$chain < $scan_chains} {incr chain} {
+        set end [expr {($chain + 1) * $count / $scan_chains}]
+        if {$chain < $scan_chains - 1} {
+            for {set offset 0} {$offset <= $window} {incr offset} {
+                set found 0
+                foreach candidate [list [expr {$end - $offset}] [expr {$end + $offset}]] {
+                    if {$candidate <= $start + 1 || $candidate >= $count} continue
+                    if {[lindex $order [expr {$candidate - 1}] 1] ne [lindex $order $candidate 1]} {
+                        set end $candidate
+                        set found 1
+                        break
+                    }
                 }
+                if {$found} break
             }
-            if {$found} break
         }
+        while {$end < $count && $end > $start + 1 && [excluded [lindex $order [expr {$end - 1}] 0]]} {
+            incr end -1
+        }
+        lappend cuts [list $start $end]
+        set start $end
     }
-    while {$end < $count && $end > $start + 1 && [excluded [lindex $order [expr {$end - 1}] 0]]} {
-        incr end -1
-    }
-    lappend cuts [list $start $end]
-    set start $end
+    return $cuts
 }
+
+# Two cuts that move apart can take a segment past the balance limit, so the window narrows
+# until the segments meet it.
+for {set window [expr {int($scan_balance * [llength $order] / $scan_chains / 2) - 1}]} {$window >= 0} {incr window -1} {
+    set cuts [cut_order $window]
+    set sizes [lmap cut $cuts {expr {[lindex $cut 1] - [lindex $cut 0]}}]
+    set longest [tcl::mathfunc::max {*}$sizes]
+    if {$longest - [tcl::mathfunc::min {*}$sizes] <= $scan_balance * $longest} break
+}
+puts "scan cut window: $window registers"
 
 # Stitch the top's segment, a latch, then the slices, each followed by a latch on its own clock.
 # A latch is clocked by the launching branch but stands beside the register or slice pin that it
@@ -172,7 +234,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_inst ""
     foreach entry [lrange $order $start [expr {$end - 1}]] {
         lassign $entry inst clock
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
+        if {$previous_clock ne "" && [needs_latch $previous_clock $clock]} {
             lassign [location $inst] x y
             set latch [add_cell $scan_lockup_cell scan_lockup_${chain}_$latches $x $y]
             [$latch findITerm CLK] connect [$block findNet $previous_clock]
@@ -254,8 +316,9 @@ set lines {}
 set seen 0
 set branch_latches 0
 set crossing_latches 0
+set edge_changes 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    set net [[$block findBTerm "scan_out\\\[$chain\\\]"] getNet]
+    set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set fed port
     set fed_clock ""
     set flops 0
@@ -288,8 +351,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 if {$fed eq "slice"} {
                     error "chain $chain: $name feeds a slice without a lockup latch"
                 }
-                if {$fed in {register latch} && $clock ne $fed_clock} {
+                if {$fed eq "latch" && $clock ne $fed_clock} {
+                    error "chain $chain: $name feeds a lockup latch on another clock branch"
+                }
+                if {$fed eq "register" && [needs_latch $clock $fed_clock]} {
                     error "chain $chain: $name launches onto another clock branch without a lockup latch on its own"
+                }
+                if {$fed eq "register" && $clock ne $fed_clock} {
+                    incr edge_changes
                 }
                 if {$last eq ""} {
                     set last $name
@@ -379,6 +448,7 @@ puts $channel ""
 puts $channel "top flops: $flop_count in $scan_chains segments, clock branches: [dict size $branches]"
 puts $channel "scan multiplexers on asynchronously reset flops: [llength $asynchronous]"
 puts $channel "lockup latches: [expr {$branch_latches + $crossing_latches}], $branch_latches at changes of branch, $crossing_latches at partition crossings"
+puts $channel "rising-edge to falling-edge links without a latch: $edge_changes"
 puts $channel "clock gates with SE on scan_en: $gates"
 puts $channel "slice chains: [join [lmap chain [dict keys $slice_lengths] {dict get $slice_lengths $chain}] {, }] flops, slices [join $scan_slice_order {, }]"
 puts $channel [format "segment lengths: %d to %d, balance %.2f%% (limit %.1f%%)" $segment_shortest $segment_longest $segment_balance [expr {100 * $scan_balance}]]

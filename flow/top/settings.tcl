@@ -11,6 +11,10 @@ set slice_source build/macsec_slice/cts.odb
 set slice_spef ""
 set slice_constraints constraints/macsec_slice_func.sdc
 set slice_views_dir build/macsec_top/slice
+# The routed slice's mean insertion exceeds that of its tree by this much (ps), measured from
+# the first pass's two sets of views of the same slice (slow 266.8 against 174.8 ps). The views
+# written from the tree carry it, so that the top balances to the routed slice.
+set slice_tree_growth {slow 92.1 typical 80.5 fast 73.4}
 
 # synthesis
 set synth_period 888.889
@@ -93,6 +97,8 @@ set scan_inverter INVx2_ASAP7_75t_L
 set scan_enable_root_buffer BUFx16f_ASAP7_75t_L
 set scan_enable_leaf_buffer BUFx4_ASAP7_75t_L
 set scan_enable_leaf_tile 8.0
+# a tile of the crossbar's queues holds up to 88 flops, more than a BUFx4 drives within the slew limit
+set scan_enable_leaf_loads 24
 set scan_enable_branch_buffer BUFx8_ASAP7_75t_L
 set scan_enable_branch_tile 32.0
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
@@ -110,11 +116,14 @@ set cts_max_wire_length 100
 set cts_slice_middle_buffer BUFx16f_ASAP7_75t_L
 set cts_slice_trunk_step 130
 set cts_slice_tolerance 12
-set cts_slice_delay_limit 8
+set cts_slice_delay_limit 12
 set cts_clock_slew_limit 60
 
 # routing and final
-set route_layer_adjustment 0.25
+# M2 and M3 keep more of their tracks free and M4 to M7 take the demand, to shorten detailed routing
+set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_setup_margin 45
+set route_hold_margin 20
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # final timing on the routed slice's own views, whose outline and pins are those of its tree

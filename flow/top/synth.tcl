@@ -76,7 +76,6 @@ foreach lib $libs {
 abc -D $synth_period -constr $constraint_file {*}$liberty_args {*}$dont_use_args
 
 setundef -zero
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$synth_tie_high -locell {*}$synth_tie_low
 insbuf -buf {*}$synth_pass_buffer

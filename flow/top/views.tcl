@@ -4,12 +4,13 @@ if {[info exists ::env(FLOW_SLICE_VIEWS)]} {
 }
 set slice_lef $slice_views_dir/$slice_master.lef
 
+# the slice with an ideal clock, for the stages before the top's tree
 proc read_views {corner} {
     global vts slice_views_dir slice_master
     foreach lib [cell_libs $corner $vts] {
         read_liberty $lib
     }
-    read_liberty $slice_views_dir/${slice_master}_$corner.lib
+    read_liberty $slice_views_dir/${slice_master}_${corner}_ideal.lib
 }
 
 # The slices' registers are clocked at their pin's arrival plus the insertion delay of their view,
