@@ -3,6 +3,7 @@ source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/common/names.tcl
+source flow/slice/unroute.tcl
 
 read_db $build_dir/route.odb
 rename_nets_apart_from_cells
@@ -97,6 +98,7 @@ set hold_buffers 0
 set hold_skipped {}
 set new_cells {}
 set new_nets {}
+set hold_endpoints {}
 utl::redirectStringBegin
 report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 \
     -format end -digits 2
@@ -136,6 +138,7 @@ foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\
     }
     $iterm connect $upstream
     lappend new_nets $net
+    lappend hold_endpoints $inst
 }
 
 # Clock nets whose sinks see a slow edge are routed again. In the first pass the router took
@@ -187,41 +190,29 @@ if {[llength $new_cells] || [llength $strayed]} {
     }
     check_placement -verbose
 
-    set reroute [concat $new_nets [lmap entry $strayed {lindex $entry 0}]]
-    foreach net $reroute {
+    foreach net [concat $new_nets [lmap entry $strayed {lindex $entry 0}]] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
     global_connect
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-    # The router can stop on a pin left without an access point by wires that stay (DRT-1231).
-    # The nets on that pin's cell are then unrouted too, and routing starts again.
-    for {set attempt 0} {1} {incr attempt} {
-        if {![catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1 -droute_end_iter $eco_route_iterations} message]} break
-        if {$attempt == $eco_route_attempts || ![regexp {Pin (\S+) does not have access point} $message -> name]} {
-            error $message
-        }
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        set inst [[sta::sta_to_db_pin $pin] getInst]
-        puts "routing again without the wires on [$inst getName]: $message"
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
+
+    # Wires that stay can leave a pin of a new cell, or of its neighbours, without an access
+    # point (DRT-1231), so the wires around every new cell and hold endpoint go too.
+    set cleared 0
+    index_guides
+    foreach inst [concat $new_cells $hold_endpoints] {
+        incr cleared [unroute_around $inst]
     }
-    set drc [open $reports/eco_drc.rpt]
-    set violations [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-    set summary "router violations: $violations"
+    puts "nets unrouted around new cells and hold endpoints: $cleared"
+    set reroute 1
 } else {
-    set summary "router violations: not rerouted, nothing changed"
+    set reroute 0
 }
-set channel [open $reports/eco_summary.rpt w]
-puts $channel $summary
+set channel [open $build_dir/eco_reroute.txt w]
+puts $channel $reroute
 close $channel
 
 check_supplies 0
-write_db $build_dir/eco.odb
+write_db $build_dir/eco_edit.odb

@@ -97,7 +97,7 @@ set eco_hold_buffer_delay 11
 set eco_hold_buffer_delay_slow 25
 set eco_clock_slew_limit 60
 set eco_route_iterations 8
-set eco_route_attempts 4
+set eco_reroute_halo 0.0
 
 # fill of every flavour, because the placer fills beside each cell with its own implant
 set final_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
