@@ -30,3 +30,6 @@ slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,
 slice-signoff-1,macsec_slice,signoff,-43.4,-869,-44.2,0,0,4508,19940
 top-signoff-1,macsec_top,signoff,-222.7,,-23.3,0,,5781,20450
 checks-final,both,checks,-248.8,,-47.7,,,,
+top-route-2,macsec_top,route,-683.1,-275527,-58.2,0,,123415,
+netsim-vector-1,both,netsim,,,,,,,
+top-crossings-1,macsec_top,signoff,,,,,,,
