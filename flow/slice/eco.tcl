@@ -3,7 +3,6 @@ source flow/common/openroad.tcl
 source flow/slice/settings.tcl
 source flow/slice/reports.tcl
 source flow/common/names.tcl
-source flow/slice/unroute.tcl
 
 read_db $build_dir/route.odb
 rename_nets_apart_from_cells
@@ -98,7 +97,6 @@ set hold_buffers 0
 set hold_skipped {}
 set new_cells {}
 set new_nets {}
-set hold_endpoints {}
 utl::redirectStringBegin
 report_checks -path_delay min -slack_max $eco_hold_margin -group_path_count 5000 -endpoint_path_count 1 \
     -format end -digits 2
@@ -138,7 +136,6 @@ foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\
     }
     $iterm connect $upstream
     lappend new_nets $net
-    lappend hold_endpoints $inst
 }
 
 # Clock nets whose sinks see a slow edge are routed again. In the first pass the router took
@@ -197,15 +194,6 @@ if {[llength $new_cells] || [llength $strayed]} {
     }
     global_connect
     global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-
-    # Wires that stay can leave a pin of a new cell, or of its neighbours, without an access
-    # point (DRT-1231), so the wires around every new cell and hold endpoint go too.
-    set cleared 0
-    index_guides
-    foreach inst [concat $new_cells $hold_endpoints] {
-        incr cleared [unroute_around $inst]
-    }
-    puts "nets unrouted around new cells and hold endpoints: $cleared"
     set reroute 1
 } else {
     set reroute 0
