@@ -33,3 +33,4 @@ checks-final,both,checks,-248.8,,-47.7,,,,
 top-route-2,macsec_top,route,-683.1,-275527,-58.2,0,,123415,
 netsim-vector-1,both,netsim,,,,,,,
 top-crossings-1,macsec_top,signoff,,,,,,,
+slice-route-3,macsec_slice,route,43.1,,,0,0,7278,27289

@@ -2,7 +2,7 @@ slice-route-3
 =============
 
 The slice's second pass from synthesis to routing (``make build/macsec_slice/route.odb``), detailed routing at a pinned 8 threads.
-Detailed routing was still running when this record was written.
+Detailed routing converged to no violation in 3 h 57 min (24.2 CPU hours), against 5 h 30 min in slice-route-2.
 
 Changes from slice-route-2
 --------------------------
@@ -30,9 +30,21 @@ Figures
    setup repair: 387 endpoints under the margin, 170 buffers, 360 cells resized, WNS +43.1 ps
    hold repair: 147 buffers, two passes
 
-=========  ===================  ==========
-Iteration  Violations (pass 2)  slice-route-2
-=========  ===================  ==========
-0          16,423 in 22:35      19,203 in 28:51
-1          4,284 in 36:52       4,972 in 44:34
-=========  ===================  ==========
+=========  ==========================  ==========================
+Iteration  Violations, time (pass 2)   slice-route-2
+=========  ==========================  ==========================
+0          16,423 in 22:35             19,203 in 28:51
+1          4,284 in 36:55              4,972 in 44:34
+2          3,688 in 34:24              4,627 in 43:17
+3          559 in 26:23                1,312 in 34:15
+4          164 in 14:41                755
+5          47 in 8:32                  469
+6          28 in 16:59                 247
+7          22 in 15:08                 185
+8          21 in 1:00:30               58
+9          0 in 1:00                   25, then 8, 8, 2, 1, 0
+=========  ==========================  ==========================
+
+The routed slice has 296.4 mm of wire (272.4 mm before) and 406,915 vias (361,648), no antenna violation.
+The added length follows the adjustments, which send more of the demand to M4 and M5.
+For part of the last iterations a scratch ECO run and a helper's tree run stood beside the route, with up to 20 threads on the 15 cores, so the times of iterations 6 to 8 are not comparable.
