@@ -105,9 +105,9 @@ $(SLICE)/eco.odb: $(SLICE)/stamps/eco
 	for attempt in 1 2 3 4 5 6; do \
 	  if $(OPENROAD_ROUTE) -log $(SLICE)/logs/eco_route_$$attempt.log flow/slice/eco_route.tcl \
 	    > $(SLICE)/logs/eco_route_$$attempt.out 2>&1; then exit 0; fi; \
-	  pin=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(SLICE)/logs/eco_route_$$attempt.out | head -1); \
-	  if [ -z "$$pin" ]; then exit 1; fi; \
-	  echo "$${pin%/*}" >> $(SLICE)/eco_access.txt; \
+	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\)\/[^/ ]* does not have access point.*/\1/p' $(SLICE)/logs/eco_route_$$attempt.out); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >> $(SLICE)/eco_access.txt; \
 	done; exit 1
 
 $(SLICE)/stamps/eco: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/slice/eco_route.tcl flow/slice/unroute.tcl flow/common/names.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
