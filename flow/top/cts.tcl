@@ -168,8 +168,27 @@ foreach iterm [$branch getITerms] {
 lassign $branch_point branch_x branch_y
 puts [format "slice tree from %s at %.1f %.1f, %d registers below it" [$branch getName] $branch_x $branch_y [sequential_sinks $branch]]
 
-# Slice tree: repeaters along the spine's centre line to its middle, a hub in each half, a
-# buffer for each column of slices between them, and the column's north and south clock pins
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+proc repeaters {prefix net x0 y0 x1 y1} {
+    global cts_slice_trunk_step
+    set steps [expr {int(ceil(hypot($x1 - $x0, $y1 - $y0) / $cts_slice_trunk_step))}]
+    for {set step 1} {$step < $steps} {incr step} {
+        set net [clock_buffer ${prefix}_$step [expr {$x0 + $step * ($x1 - $x0) / $steps}] \
+            [expr {$y0 + $step * ($y1 - $y0) / $steps}] $net]
+    }
+    return $net
+}
+
+# Slice tree: repeaters along the spine's centre line to its middle, an arm of repeaters to a hub
+# in each half, a buffer for each column of slices, and the column's north and south clock pins
 # on wires of equal length.
 set pins {}
 foreach iterm $slice_pins {
@@ -179,11 +198,7 @@ set pins [lsort -real -index 1 $pins]
 set spine_x [mean [lmap pin $pins {lindex $pin 1}]]
 set spine_y [mean [lmap pin $pins {lindex $pin 2}]]
 set net [clock_buffer slice_clock_head $branch_x $branch_y $branch]
-set steps [expr {int(ceil(abs($spine_x - $branch_x) / $cts_slice_trunk_step))}]
-for {set step 1} {$step < $steps} {incr step} {
-    set x [expr {$branch_x + $step * ($spine_x - $branch_x) / $steps}]
-    set net [clock_buffer slice_clock_trunk_$step $x $spine_y $net]
-}
+set net [repeaters slice_clock_trunk $net $branch_x $spine_y $spine_x $spine_y]
 set middle [clock_buffer slice_clock_middle $spine_x $spine_y $net $cts_slice_middle_buffer]
 set half [expr {[llength $pins] / 2}]
 foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]] side {west east} {
@@ -191,7 +206,9 @@ foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]
     foreach pin $group {
         dict lappend columns [format %.0f [lindex $pin 1]] $pin
     }
-    set hub [clock_buffer slice_clock_$side [mean [lmap pin $group {lindex $pin 1}]] $spine_y $middle]
+    set hub_x [mean [lmap pin $group {lindex $pin 1}]]
+    set net [repeaters slice_clock_${side}_arm $middle $spine_x $spine_y $hub_x $spine_y]
+    set hub [clock_buffer slice_clock_$side $hub_x $spine_y $net]
     dict for {column column_pins} $columns {
         set net [clock_buffer slice_clock_${side}_$column [mean [lmap pin $column_pins {lindex $pin 1}]] \
             [mean [lmap pin $column_pins {lindex $pin 2}]] $hub]
@@ -200,23 +217,113 @@ foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]
         }
     }
 }
+
+# The eight latches of a slice sit at its west corner, some 60 um from the column's buffer, and
+# on the column's net they took its slew to 110 ps. They get a buffer of their own, a quarter of
+# the way there, so that the column's net stays short.
+set latch_clocks {}
 foreach latch $crossing_latches {
     lassign $latch clock slice
-    $clock connect [[$slice findITerm clk] getNet]
+    dict lappend latch_clocks [$slice getName] $clock
+}
+dict for {name clocks} $latch_clocks {
+    set slice_net [[[$block findInst $name] findITerm clk] getNet]
+    lassign [centre [[driver_of $slice_net] getInst]] column_x column_y
+    set x [expr {$column_x + ([mean [lmap clock $clocks {lindex [centre $clock] 0}]] - $column_x) / 4}]
+    set y [expr {$column_y + ([mean [lmap clock $clocks {lindex [centre $clock] 1}]] - $column_y) / 4}]
+    set net [clock_buffer slice_clock_latch_$name $x $y $slice_net]
+    foreach clock $clocks {
+        $clock connect $net
+    }
 }
 puts "lockup latches on the slices' tree: [llength $crossing_latches]"
 
-# The slices' registers must meet the mean latency of the top's own at the slow corner. A delay
-# buffer goes at the head of whichever side is early, until they are within the tolerance.
-# register_latency brings the timing up to date, so it comes before the slices' arrivals
-proc slice_offset {} {
-    set latency [register_latency clk slow]
-    return [expr {[mean [slice_pin_arrivals slow]] + [slice_insertion slow] - $latency}]
+# Clock slew is held to the limit at the slow corner. A net over it is split in two along its
+# longer side, each half behind a buffer of its own. A net with one sink, a gate's output and a
+# clock port's net get one buffer at their driver instead. The slices' tree was built to the
+# limit and is left as balanced.
+proc clock_nets_over {limit} {
+    set found {}
+    foreach net [sta::find_all_clk_nets] {
+        set driver [driver_of $net]
+        if {$driver ne "NULL" && ([string match slice_clock_* [[$driver getInst] getName]] || [[[$driver getInst] getMaster] isBlock])} continue
+        set worst 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            if {[[[$iterm getInst] getMaster] isBlock]} {
+                set worst 0
+                break
+            }
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $limit} {
+            lappend found $net
+        }
+    }
+    return $found
 }
+
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+set splits 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set nets [clock_nets_over $cts_clock_slew_limit]
+    if {![llength $nets]} break
+    foreach net $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [list $iterm {*}[centre $iterm]]
+            }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+            set source [centre [lindex [$net getBTerms] 0]]
+        } else {
+            set source [centre [$driver getInst]]
+        }
+        if {[llength $loads] == 1 || $driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
+            set split [clock_buffer clock_split_$splits {*}$source $net]
+            foreach load $loads {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $split
+            }
+            incr splits
+            continue
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set half [expr {[llength $loads] / 2}]
+        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+            set split [clock_buffer clock_split_$splits [mean [lmap load $group {lindex $load 1}]] \
+                [mean [lmap load $group {lindex $load 2}]] $net]
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $split
+            }
+            incr splits
+        }
+    }
+    estimate_parasitics -placement
+}
+puts "clock buffers added for slew: $splits"
+
+# The slices' registers must meet the mean latency of the top's own. A delay buffer goes at the
+# head of whichever side is early, until the mean of the slow and fast offsets is within the
+# tolerance. It comes after the slew buffers, which move both sides.
+# register_latency brings the timing up to date, so it comes before the slices' arrivals
+proc slice_offset {corner} {
+    set latency [register_latency clk $corner]
+    return [expr {[mean [slice_pin_arrivals $corner]] + [slice_insertion $corner] - $latency}]
+}
+proc balance_offset {} {
+    return [expr {([slice_offset slow] + [slice_offset fast]) / 2}]
+}
 set delays 0
-while {abs([set offset [slice_offset]]) > $cts_slice_tolerance} {
+while {abs([set offset [balance_offset]]) > $cts_slice_tolerance} {
     if {$delays == $cts_slice_delay_limit} {
         error [format "the slices' registers are still %.1f ps off the top's after %d delay buffers" $offset $delays]
     }
@@ -248,79 +355,8 @@ while {abs([set offset [slice_offset]]) > $cts_slice_tolerance} {
     incr delays
     estimate_parasitics -placement
 }
-puts [format "slices %.1f ps off the top's registers at the slow corner, %d delay buffers" [slice_offset] $delays]
-
-# The limit holds at the typical corner, where slews are about a quarter below the slow ones, so
-# a net whose sinks exceed 1.2 times the limit at the slow corner is split in two along its
-# longer side, each half behind a buffer of its own. A net with one sink gets a buffer at its
-# driver instead, as a clock gate's long wire to its tree does. The slices' tree is left as balanced.
-proc clock_nets_over {limit} {
-    set found {}
-    foreach net [sta::find_all_clk_nets] {
-        set driver [driver_of $net]
-        if {$driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} continue
-        set worst 0
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            if {[[[$iterm getInst] getMaster] isBlock]} {
-                set worst 0
-                break
-            }
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
-        }
-        if {$worst > $limit} {
-            lappend found $net
-        }
-    }
-    return $found
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return NULL
-}
-
-set splits 0
-for {set pass 0} {$pass < 2} {incr pass} {
-    set nets [clock_nets_over [expr {1.2 * $cts_clock_slew_limit}]]
-    if {![llength $nets]} break
-    foreach net $nets {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads [list $iterm {*}[centre $iterm]]
-            }
-        }
-        if {[llength $loads] == 1} {
-            set branch [clock_buffer clock_split_$splits {*}[centre [[driver_of $net] getInst]] $net]
-            [lindex $loads 0 0] disconnect
-            [lindex $loads 0 0] connect $branch
-            incr splits
-            continue
-        }
-        set xs [lmap load $loads {lindex $load 1}]
-        set ys [lmap load $loads {lindex $load 2}]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-        set loads [lsort -real -index $axis $loads]
-        set half [expr {[llength $loads] / 2}]
-        foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-            set branch [clock_buffer clock_split_$splits [mean [lmap load $group {lindex $load 1}]] \
-                [mean [lmap load $group {lindex $load 2}]] $net]
-            foreach load $group {
-                [lindex $load 0] disconnect
-                [lindex $load 0] connect $branch
-            }
-            incr splits
-        }
-    }
-    estimate_parasitics -placement
-}
-puts "clock buffers added for slew: $splits"
+puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers, %d delay buffers" \
+    [slice_offset slow] [slice_offset fast] $delays]
 
 global_connect
 detailed_placement

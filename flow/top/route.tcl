@@ -22,7 +22,7 @@ read_constraints constraints/macsec_top_flow.sdc
 foreach pattern $dont_use {
     set_dont_use [get_lib_cells */$pattern]
 }
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $route_clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -52,9 +52,11 @@ write_report $reports/route_global.rpt {
 # and extraction (about 45 ps of setup) and the 4 to 6 ps by which flat timing reads hold worse
 # than this one. The first pass left 41 pins over the slew limit after extraction (up to 405 ps),
 # so the slew and load limits are tightened here. Clock gates are not cloned after the tree.
+# Setup repair removes no buffer, so that the tree stage's hold buffers stay in front of the
+# slices' din_valid and dout_credit pins, whose setup slack (10 to 40 ps) lies within its margin.
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_gate_cloning
+repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_gate_cloning -skip_buffer_removal
 
 # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
 for {set pass 0} {$pass < 3} {incr pass} {

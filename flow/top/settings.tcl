@@ -1,5 +1,9 @@
 set design macsec_top
 set build_dir build/macsec_top
+# a trial of a stage writes to a scratch folder of its own and reads the stage before from there
+if {[info exists ::env(FLOW_TOP_BUILD)]} {
+    set build_dir $::env(FLOW_TOP_BUILD)
+}
 set vts {L R SL}
 set supply_voltage 0.7
 set dont_use {DFFHQx4_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
@@ -114,7 +118,9 @@ set cts_cluster_size 12
 set cts_cluster_diameter 30
 set cts_max_wire_length 100
 set cts_slice_middle_buffer BUFx16f_ASAP7_75t_L
-set cts_slice_trunk_step 130
+# Repeaters on the slice tree's trunk and arms at most this far apart (um). Over the 130 um from
+# the middle buffer to each hub the slew reached 95 ps at the slow corner.
+set cts_slice_trunk_step 90
 set cts_slice_tolerance 12
 set cts_slice_delay_limit 12
 set cts_clock_slew_limit 60
@@ -122,6 +128,9 @@ set cts_clock_slew_limit 60
 # routing and final
 # M2 and M3 keep more of their tracks free and M4 to M7 take the demand, to shorten detailed routing
 set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+# Clock nets keep to the layers whose resistance the tree was built with (M5). Routed on M2 and M3
+# as well, the top's mean insertion rose by 57 ps at global route and the slices' pins spread by 15 ps.
+set route_clock_layers M4-M7
 set route_setup_margin 45
 set route_hold_margin 20
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
