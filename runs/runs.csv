@@ -21,9 +21,9 @@ slice-place-5,macsec_slice,place,-13.0,-124,-13.8,0,,6298,19946
 top-place-5,macsec_top,place,0.0,0,9.6,0,,4318,28224
 slice-cts-1,macsec_slice,cts,3.3,0,8.9,,,7276,19946
 slice-route-1,macsec_slice,route,0.1,0,10.0,0,215,,
-netsim-bringup,both,netsim,,,,,,
-checks-bringup,both,checks,-606,,-129,,,
-slice-ir-1,macsec_slice,ir,,,,,,
+netsim-bringup,both,netsim,,,,,,,
+checks-bringup,both,checks,-606,,-129,,,,
+slice-ir-1,macsec_slice,ir,,,,,,,
 slice-route-2,macsec_slice,route,-43.4,-869,10.0,0,0,,
 top-route-1,macsec_top,final,-338.7,-204340,-23.3,0,0,,
 slice-eco-1,macsec_slice,eco,-43.4,-877,-44.2,,0,,
@@ -34,3 +34,4 @@ top-route-2,macsec_top,route,-683.1,-275527,-58.2,0,,123415,
 netsim-vector-1,both,netsim,,,,,,,
 top-crossings-1,macsec_top,signoff,,,,,,,
 slice-route-3,macsec_slice,route,43.1,,,0,0,7278,27289
+slice-signoff-2,macsec_slice,signoff,-99.8,-6461,-30.1,0,0,5162,

@@ -37,3 +37,8 @@ Changes
    clock trunks routed again: 8 (worst clknet_7_58__leaf_clk_regs, 196.2 ps of slew)
 
 Detailed routing stopped on ``u_rob.u_issue.entry_xpn[1][7]/D`` without an access point in the first attempt (DRT-1231). The second attempt ran with the 80 nets around that cell unrouted.
+
+The second attempt stopped on two more pins (``u_rob.pn_entry[58][13]`` and ``[27][11]``), so the make rule now lists every such pin of an attempt, not only the first.
+The third attempt, with the wires around all three cells removed, passed the first iteration with 2,755 violations, about 25 minutes in. It was stopped there, because the session's time would not have covered the remaining iterations, the final stage and sign-off.
+The slice without its ECO went to sign-off instead (slice-signoff-2).
+The ECO's extracted timing is therefore not known.
