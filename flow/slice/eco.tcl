@@ -28,68 +28,112 @@ write_report $reports/eco_before.rpt {
     report_corners {slow fast}
 }
 
-# The resizer can't work on the routed slice (RSZ-0074 with global routes, a crash in
-# swapMaster without them), so the ECO edits the database itself. A flavour swap keeps
-# the footprint and the pins, so it needs no new wiring.
-proc flavour_step {master} {
-    global eco_setup_flavours eco_setup_keep
-    foreach pattern $eco_setup_keep {
-        if {[string match $pattern $master]} {
-            return ""
-        }
-    }
-    if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> base flavour]} {
-        return ""
-    }
-    set index [lsearch -exact $eco_setup_flavours $flavour]
-    if {$index < 0 || $index + 1 >= [llength $eco_setup_flavours]} {
-        return ""
-    }
-    set faster $base[lindex $eco_setup_flavours [expr {$index + 1}]]
-    if {[[ord::get_db] findMaster $faster] eq "NULL"} {
-        return ""
-    }
-    return $faster
-}
-
-# setup: every cell on a failing data path, launching register included, one flavour faster a pass
-set instances {}
-foreach inst [$block getInsts] {
-    dict set instances [string map {\\ {}} [$inst getName]] $inst
-}
-set swaps 0
-for {set pass 0} {$pass < $eco_setup_passes} {incr pass} {
-    # cells on each failing path, read from the report, since the timer's own path objects
-    # crash once masters have been swapped
-    utl::redirectStringBegin
-    report_checks -path_delay max -slack_max $eco_setup_margin -group_path_count 2000 \
-        -endpoint_path_count 1 -corner slow -format full -digits 1
-    set report [utl::redirectStringEnd]
-    set chosen {}
-    foreach {line name} [regexp -all -inline -line {^\s+\S+\s+\S+ [\^v] (\S+)/\S+ \(\S+\)$} $report] {
-        if {![dict exists $instances $name]} continue
-        set inst [dict get $instances $name]
-        if {[[$inst getMaster] isBlock]} continue
-        dict set chosen $name $inst
-    }
-    set changed 0
-    foreach inst [dict values $chosen] {
-        set faster [flavour_step [[$inst getMaster] getName]]
-        if {$faster eq ""} continue
-        $inst swapMaster [$db findMaster $faster]
-        incr changed
-    }
-    incr swaps $changed
-    # the timer keeps stale paths across swaps unless it is brought up to date in full
-    sta::delays_invalid
-    if {!$changed} break
-}
-
 set_routing_layers -signal $place_signal_layers -clock $place_clock_layers
 foreach {layer adjustment} $route_layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+set masters_before {}
+foreach inst [$block getInsts] {
+    dict set masters_before $inst [[$inst getMaster] getName]
+}
+
+# Drivers of nets whose sinks see a slow edge go one drive strength up a pass. The wires
+# stay as extracted, so the timer's figures hold while only masters change.
+proc stronger_master {master} {
+    global eco_drive_steps dont_use
+    if {![regexp {^(.*)x(p?[0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $master -> base drive suffix]} {
+        return ""
+    }
+    set index [lsearch -exact $eco_drive_steps $drive]
+    if {$index < 0} {
+        return ""
+    }
+    foreach stronger [lrange $eco_drive_steps [expr {$index + 1}] end] {
+        set name ${base}x$stronger$suffix
+        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+        # scan flops are barred only from synthesis and may be sized here
+        set barred 0
+        foreach pattern $dont_use {
+            if {$pattern ne "SDF*" && [string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            return $name
+        }
+    }
+    return ""
+}
+
+set_max_transition $eco_slew_limit [current_design]
+set drive_steps 0
+set slew_left {}
+for {set pass 0} {$pass < $eco_drive_passes} {incr pass} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -corner slow -digits 1
+    set report [utl::redirectStringEnd]
+    set drivers {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                dict set drivers [$iterm getInst] [$net getName]
+            }
+        }
+    }
+    set slew_left {}
+    set changed 0
+    dict for {inst net} $drivers {
+        set stronger [stronger_master [[$inst getMaster] getName]]
+        if {$stronger eq ""} {
+            lappend slew_left "$net ([[$inst getMaster] getName])"
+            continue
+        }
+        $inst swapMaster [$db findMaster $stronger]
+        incr changed
+    }
+    incr drive_steps $changed
+    sta::delays_invalid
+    if {!$changed} break
+}
+
+# Setup: the resizer sizes and swaps flavours once the incremental global route is open.
+# Its buffering stays off, since rebuffering stopped on a routed net (RSZ-0074, slice-eco-1)
+# and buffer removal crashed in estimateSlewsAfterBufferRemoval,
+# and cells whose slow and fast views differ in arcs are kept, since the timer crashes after
+# such a swap.
+set kept {}
+foreach inst [$block getInsts] {
+    foreach pattern $eco_setup_keep {
+        if {[string match $pattern [[$inst getMaster] getName]]} {
+            lappend kept [string map {\\ {}} [$inst getName]]
+            break
+        }
+    }
+}
+set_dont_use $dont_use
+set_dont_touch [get_cells $kept]
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_pin_swap
+unset_dont_touch [get_cells $kept]
+
+set swaps 0
+set resized {}
+foreach inst [$block getInsts] {
+    if {![dict exists $masters_before $inst]} continue
+    set before [$db findMaster [dict get $masters_before $inst]]
+    set after [$inst getMaster]
+    if {$before eq $after} continue
+    incr swaps
+    if {[$before getWidth] != [$after getWidth]} {
+        lappend resized $inst
+    }
+}
 
 # Hold: delay buffers in front of each failing endpoint, as many as its miss calls for,
 # where the endpoint's setup slack at the slow corner leaves room for them.
@@ -160,7 +204,12 @@ foreach net [$block getNets] {
 }
 
 set channel [open $reports/eco_changes.rpt w]
-puts $channel "flavour swaps for setup: $swaps"
+puts $channel "drive steps for slew over $eco_slew_limit ps: $drive_steps"
+puts $channel "nets left over $eco_slew_limit ps at the strongest drive: [llength $slew_left]"
+foreach line $slew_left {
+    puts $channel "  $line"
+}
+puts $channel "cells sized or swapped: $swaps, [llength $resized] of them to another width"
 puts $channel "hold buffers: $hold_buffers"
 puts $channel "hold endpoints left, no setup room: [llength $hold_skipped]"
 foreach line $hold_skipped {
@@ -172,11 +221,17 @@ foreach entry $strayed {
 }
 close $channel
 
-# new cells are legalized with every other cell held in place
-if {[llength $new_cells] || [llength $strayed]} {
+# new and resized cells are legalized with every other cell held in place, and every net on
+# a cell that moved or changed width loses its wires
+set movable [concat $new_cells $resized]
+if {[llength $movable] || [llength $strayed]} {
+    set free {}
+    foreach inst $movable {
+        dict set free $inst 1
+    }
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
@@ -187,7 +242,16 @@ if {[llength $new_cells] || [llength $strayed]} {
     }
     check_placement -verbose
 
-    foreach net [concat $new_nets [lmap entry $strayed {lindex $entry 0}]] {
+    set touched [concat $new_nets [lmap entry $strayed {lindex $entry 0}]]
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net [lsort -unique $touched] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }

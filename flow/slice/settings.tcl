@@ -86,11 +86,12 @@ set route_setup_margin 45
 set route_hold_margin 30
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-set eco_setup_flavours {R L SL}
-set eco_setup_passes 4
+set eco_slew_limit 260
+set eco_drive_passes 3
+set eco_drive_steps {p33 p5 p67 1 2 3 4 5 6 8 10 12 13 14 16 20 24}
 # their slow and fast views differ in arcs, and the timer crashes after such a swap
 set eco_setup_keep {HA* XNOR2* XOR2*}
-set eco_setup_margin 5
+set eco_setup_margin 15
 set eco_hold_margin 5
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_delay 11
