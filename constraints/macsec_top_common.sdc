@@ -99,13 +99,15 @@ set_max_delay -ignore_clock_latency -from [get_ports {tms tdi}] -to $core_clocks
 set_max_delay -ignore_clock_latency -from $core_clocks -to [get_ports tdo] $tck_period
 
 # rst_n is asynchronous at the pin and reaches the reset synchronizer (the core in test mode)
-# within one core clock period, counted from the pin. It has no hold check.
-set_input_delay {*}$outside 0 [get_ports rst_n]
+# within one core clock period, counted from the pin. It has no hold check. Its input delay has
+# no reference pin, because the maximum delay ignores the capture latency, and a launch at the
+# registers' mean arrival would take that latency (some 600 ps at the slow corner) off the period.
+set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] $period
 set_false_path -hold -from [get_ports rst_n]
 
 # trst_n is asynchronous and reaches every TAP register within half a TCK period, before the
-# next falling edge, counted from the pin. It has no hold check.
-set_input_delay {*}$tap_outside 0 [get_ports trst_n]
+# next falling edge, counted from the pin as rst_n is. It has no hold check.
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency -from [get_ports trst_n] [expr {0.5 * $tck_period}]
 set_false_path -hold -from [get_ports trst_n]

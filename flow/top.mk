@@ -37,7 +37,7 @@ $(TOP)/slice/macsec_slice_%.lib: $(TOP)/stamps/slice
 	FLOW_CORNER=$* $(OPENROAD) -log $(TOP)/logs/slice_$*.log flow/top/abstract.tcl
 
 $(TOP)/stamps/slice: $(SLICE)/cts.odb flow/top/abstract.tcl $(TOP_COMMON) $(SLICE_SDC) FORCE
-	$(stamp) --settings flow/top/settings.tcl
+	$(stamp) --settings flow/top/settings.tcl:synth
 
 $(TOP)/floorplan.odb: $(TOP)/stamps/floorplan
 	$(OPENROAD) -log $(TOP)/logs/floorplan.log flow/top/floorplan.tcl

@@ -35,3 +35,4 @@ netsim-vector-1,both,netsim,,,,,,,
 top-crossings-1,macsec_top,signoff,,,,,,,
 slice-route-3,macsec_slice,route,43.1,,,0,0,7278,27289
 slice-signoff-2,macsec_slice,signoff,-99.8,-6461,-30.1,0,0,5162,
+top-route-3,macsec_top,route,-695.5,-230205,-2.1,0,,,

@@ -48,6 +48,22 @@ write_report $reports/route_global.rpt {
     report_corners {slow fast}
 }
 
+# Port budgets count from a register's clock pin, so the tree up to that pin lies on every
+# input's path. Setup repair swapped those buffers to faster cells, which left the slices 54 ps
+# behind the top's registers. The tree's buffers and inverters are kept as built while repair
+# runs. Clock gates stay free, because repair stops on a net whose load it may not touch.
+set clock_cells {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend clock_cells [$iterm getInst]
+        }
+    }
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 1
+}
+
 # Repair on global-route parasitics. The margins cover what the slice lost between global route
 # and extraction (about 45 ps of setup) and the 4 to 6 ps by which flat timing reads hold worse
 # than this one. The first pass left 41 pins over the slew limit after extraction (up to 405 ps),
@@ -62,6 +78,9 @@ repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_gat
 for {set pass 0} {$pass < 3} {incr pass} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $route_hold_margin} break
     repair_timing -hold -hold_margin $route_hold_margin
+}
+foreach inst $clock_cells {
+    $inst setDoNotTouch 0
 }
 detailed_placement
 check_placement -verbose

@@ -132,7 +132,10 @@ set route_layer_adjustments {M2 0.6 M3 0.45 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 # as well, the top's mean insertion rose by 57 ps at global route and the slices' pins spread by 15 ps.
 set route_clock_layers M4-M7
 set route_setup_margin 45
-set route_hold_margin 20
+# Hold is repaired to the tree's margin. Once the tree is repaired to 10 ps, some 4,700 scan links
+# between neighbouring flops of one leaf sit 10 to 20 ps above hold at the fast corner, and a 20 ps
+# margin here took them all into repair, which then ran for more than an hour.
+set route_hold_margin $cts_hold_margin
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # final timing on the routed slice's own views, whose outline and pins are those of its tree
