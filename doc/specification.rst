@@ -518,6 +518,28 @@ M8 and M9 have 0.34 and 0.36 ohm per square in the kit's extraction rules, so ea
 The grid gives each net about twice that, because the current is not uniform near the spine's centre and the SRAMs.
 The drops of both levels and the power at the workload are to be measured by the IR drop run and the workload run.
 
+Slice grid
+~~~~~~~~~~
+
+The slice's cells are fed by M1 and M2 followpin rails of 18 nm, which have about 28 ohm per um together.
+M5 straps of 0.12 um stand in VDD and VSS pairs at a 1.8 um pitch, so that a row that ends at a memory halo is tied to a strap within one pitch of its end.
+M6 straps of 0.288 um at a 5.4 um pitch cross the whole slice and are its power pins, where the top's M7 stubs land.
+
+Each memory has M5 straps of its own, 0.216 um wide, the width at which the kit's slotted V4 applies, and each slot counts as eight cuts of 11.8 ohm.
+Two pairs stand over the middle of each 8.36 um memory, where the IR solver draws the memory's current from each M4 bar, and one pair stands on each side.
+The memory grid's halo is 2 um on the pin sides and 1 um on the north and south sides, so that the core straps reach the last rail and M6 strap beside a memory.
+
+=============================  ==============  ================  ===================
+Memory                         Power (mW)      Bars a rail       V4 cuts, VDD / VSS
+=============================  ==============  ================  ===================
+``fakeregfile_64x64`` (3)      7.7             18 / 19           1,152 / 1,216
+``fakeregfile_128x64``         7.7             44                2,816 / 2,816
+``fakeram7_256x32``            4.7             55                3,520 / 3,520
+``fakeram_256x128``            4.7             109 / 110         8,720 / 8,800
+=============================  ==============  ================  ===================
+
+The power is sign-off's at the workload, the memory's Liberty power with 1.5 mW added.
+
 Sizes and margins
 -----------------
 

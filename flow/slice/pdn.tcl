@@ -20,8 +20,9 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # memories' M4 supply bars meet M5 straps of their own, tied to the core's M6 straps
-define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters -halo [lrepeat 4 $floorplan_halo]
-add_pdn_stripe -grid memories -layer M5 -width $pdn_m5_width -spacing $pdn_m5_spacing -pitch $pdn_memory_m5_pitch -offset $pdn_memory_m5_offset
+define_pdn_grid -name memories -voltage_domains CORE -macro -cells $memory_masters -halo $pdn_memory_halo
+add_pdn_stripe -grid memories -layer M5 -width $pdn_memory_m5_width -spacing $pdn_memory_m5_spacing -pitch $pdn_memory_m5_pitch -offset $pdn_memory_m5_offset
+add_pdn_stripe -grid memories -layer M5 -width $pdn_memory_m5_width -spacing $pdn_memory_m5_spacing -pitch $pdn_memory_band_pitch -offset $pdn_memory_band_offset -number_of_straps 2
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 

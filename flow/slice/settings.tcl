@@ -44,17 +44,28 @@ set floorplan_pins {
     south {pnreq_* pnrsp_* bankreq_* bankrsp_* cfgup_* cfgbc_* bist_* scan_* test_mode rst_n slice_id*}
 }
 
+# cells at a row's end beside a memory halo draw their current along 18 nm rails to the nearest
+# strap, and the 1.8 um pitch keeps that run short
 set pdn_m5_width 0.12
 set pdn_m5_spacing 0.072
-set pdn_m5_pitch 5.4
+set pdn_m5_pitch 1.8
 set pdn_m5_offset 0.252
 set pdn_m6_width 0.288
 set pdn_m6_spacing 0.096
 set pdn_m6_pitch 5.4
 set pdn_m6_offset 0.513
-# M5 straps of their own over the memories, whose M4 supply bars one core strap fed
-set pdn_memory_m5_pitch 2.7
-set pdn_memory_m5_offset 1.35
+# straps of exactly this width take the kit's slotted V4, which counts as eight cuts
+set pdn_memory_m5_width 0.216
+set pdn_memory_m5_spacing 0.072
+set pdn_memory_m5_pitch 5.4
+set pdn_memory_m5_offset 1.2
+# two more pairs stand over the middle of the 8.36 um memories, because the ir solver draws a
+# memory's current from the middle of each M4 bar
+set pdn_memory_band_pitch [expr {2 * ($pdn_memory_m5_width + $pdn_memory_m5_spacing)}]
+set pdn_memory_band_offset [expr {8.36 / 2 - 0.75 * $pdn_memory_band_pitch}]
+# core straps run to 1 um from a memory's north and south edges, which have no pins, to reach the
+# last rail and M6 strap there
+set pdn_memory_halo [list $floorplan_halo 1.0 $floorplan_halo 1.0]
 
 set place_density 0.55
 set place_signal_layers M2-M6
