@@ -36,3 +36,6 @@ top-crossings-1,macsec_top,signoff,,,,,,,
 slice-route-3,macsec_slice,route,43.1,,,0,0,7278,27289
 slice-signoff-2,macsec_slice,signoff,-99.8,-6461,-30.1,0,0,5162,
 top-route-3,macsec_top,route,-695.5,-230205,-2.1,0,,,
+slice-ir-2,macsec_slice,ir,,,,0,,,
+slice-eco-4,macsec_slice,eco,-21.9,-21.9,10.9,0,0,,
+slice-signoff-3,macsec_slice,signoff,-21.9,-21.9,10.9,0,0,5165,

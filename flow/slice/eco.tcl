@@ -135,6 +135,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Clock nets whose sinks see a slow edge are routed again. In the first pass the router took
+# one trunk 128 um round on M2 and M3, which left 206 ps of slew at its buffers and clocked
+# their registers 90 ps late (slice-eco-2).
+set strayed {}
+set strayed_names {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    if {$worst > $eco_clock_slew_limit} {
+        lappend strayed [list $net $worst]
+        dict set strayed_names [$net getName] 1
+    }
+}
+
 # Hold: delay buffers in front of each failing endpoint, as many as its miss calls for,
 # where the endpoint's setup slack at the slow corner leaves room for them.
 set hold_buffers 0
@@ -152,6 +171,13 @@ foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\
         continue
     }
     set iterm [sta::sta_to_db_pin $pin]
+    # A register on a clock net that is routed again is clocked earlier once its edge is
+    # sharp, and buffers sized for today's late clock then cost setup (slice-eco-4).
+    set clock_pin [[$iterm getInst] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [dict exists $strayed_names [[$clock_pin getNet] getName]]} {
+        lappend hold_skipped [format "%s (hold %.1f ps, clock net routed again)" $name $slack]
+        continue
+    }
     set miss [expr {$eco_hold_margin - $slack}]
     set count [expr {int(ceil($miss / $eco_hold_buffer_delay))}]
     set setup [get_property $pin slack_max]
@@ -182,25 +208,12 @@ foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\
     lappend new_nets $net
 }
 
-# Clock nets whose sinks see a slow edge are routed again. In the first pass the router took
-# one trunk 128 um round on M2 and M3, which left 206 ps of slew at its buffers and clocked
-# their registers 90 ps late (slice-eco-2).
-set strayed {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set worst 0.0
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
-        set worst [expr {max($worst, $slew)}]
-    }
-    if {$worst > $eco_clock_slew_limit} {
-        lappend strayed [list $net $worst]
-        # a new connection marks the net for the incremental global route
-        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        $driver disconnect
-        $driver connect $net
-    }
+# a new connection marks each strayed clock net for the incremental global route
+foreach entry $strayed {
+    set net [lindex $entry 0]
+    set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    $driver disconnect
+    $driver connect $net
 }
 
 set channel [open $reports/eco_changes.rpt w]
@@ -211,7 +224,7 @@ foreach line $slew_left {
 }
 puts $channel "cells sized or swapped: $swaps, [llength $resized] of them to another width"
 puts $channel "hold buffers: $hold_buffers"
-puts $channel "hold endpoints left, no setup room: [llength $hold_skipped]"
+puts $channel "hold endpoints left, no setup room or a clock net routed again: [llength $hold_skipped]"
 foreach line $hold_skipped {
     puts $channel "  $line"
 }
