@@ -28,3 +28,6 @@ The clock slew misses moved from the leaf that the ECO routed again to other lea
 The IR drop is that of the unchanged grid; its cause and the grid for the next pass are in slice-ir-2.
 Sign-off's power for the slice is 48.1 mW.
 The layout picture ``runs/macsec_slice_final.png`` shows this run's final database.
+
+The project's own checks were run on the new final database (the top's is still the first pass's): SLVT share passes (slice 4.6%, top's own 2.3%, whole top 4.3%), scan chains pass (slice 898 to 899 flops, 124 lockup latches), and slice utilization fails at 55.6% against 52% +- 2 points (55.5% before the ECO).
+Flat timing, the clock tree check, the IR check and the netlist simulations were not run on it.
