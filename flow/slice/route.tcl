@@ -57,7 +57,8 @@ if {[check_antennas -report_file $reports/route_antennas_global.rpt]} {
     error "antenna violations after global routing, see $reports/route_antennas_global.rpt"
 }
 
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+# a violation report after every iteration, so that a slow run's hot spots can be read while it runs
+detailed_route -output_drc $reports/route_drc.rpt -drc_report_iter_step 1 -verbose 1
 set channel [open $reports/route_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
