@@ -33,6 +33,21 @@ proc write_text {file text} {
     close $channel
 }
 
+# index of the brace that closes the group opened at or after start
+proc group_end {text start} {
+    set depth 0
+    for {set end $start} {$end < [string length $text]} {incr end} {
+        set character [string index $text $end]
+        if {$character eq "\{"} {
+            incr depth
+        } elseif {$character eq "\}"} {
+            incr depth -1
+            if {$depth == 0} break
+        }
+    }
+    return $end
+}
+
 proc group_buses {file} {
     set text [read_unescaped $file]
 
@@ -45,16 +60,7 @@ proc group_buses {file} {
     set pins {}
     set position 0
     while {[regexp -indices -start $position {pin\("([^"]+)"\)\s*\{} $text match name]} {
-        set depth 0
-        for {set end [lindex $match 1]} {$end < [string length $text]} {incr end} {
-            set character [string index $text $end]
-            if {$character eq "\{"} {
-                incr depth
-            } elseif {$character eq "\}"} {
-                incr depth -1
-                if {$depth == 0} break
-            }
-        }
+        set end [group_end $text [lindex $match 1]]
         lappend pins [list [lindex $match 0] $end [string range $text {*}$name]]
         set position [expr {$end + 1}]
     }

@@ -79,16 +79,7 @@ proc shift_clock_arcs {file delta} {
     set moved 0
     while {[regexp -indices -start $position {timing\(\)\s*\{} $text match]} {
         set start [lindex $match 0]
-        set depth 0
-        for {set end [lindex $match 1]} {$end < [string length $text]} {incr end} {
-            set character [string index $text $end]
-            if {$character eq "\{"} {
-                incr depth
-            } elseif {$character eq "\}"} {
-                incr depth -1
-                if {$depth == 0} break
-            }
-        }
+        set end [group_end $text [lindex $match 1]]
         set block [string range $text $start $end]
         append result [string range $text $position [expr {$start - 1}]]
         if {[regexp {timing_type : (\w+);} $block -> type] && [dict exists $signs $type]
