@@ -160,6 +160,9 @@ Ports                                 Clock  Outside         Inside the block   
 
 Scan ports keep 40% of the core period outside shift, and the descriptor ports keep their functional budgets in shift (``signoff/macsec_top.toml``).
 
+Of the budgets inside the block, the slice's own constraints take 412 ps of a descriptor input's 462 ps and 234 ps of an output's 284 ps.
+The remaining 50 ps are the top's, for its port buffer and the wire from the block's pin to the slice's pin (Specification, Partition budgets).
+
 Latency and throughput
 ----------------------
 

@@ -686,24 +686,30 @@ The crypto-engine link's budget holds a register's clock-to-output, one port buf
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The slice's budgets leave the top an estimated 40 ps on each descriptor port, for a port buffer and up to 16 um of wire.
-Each crossbar, configuration, BIST and reset port is a register in the slice with at most a port buffer between it and its pin, and the slice keeps 200 ps of the cycle on it.
-The top keeps the remaining 662 ps for the wire across the spine, its multiplexers and its own register.
+The slice's constraints count its port delays from the mean clock arrival at its registers, as the top's do.
+On each descriptor port the slice's external delay is the top's plus 50 ps, which the top keeps for its port buffer and the wire between its own pin and the slice's pin.
+The first estimate of that share was 40 ps, so the slice's descriptor budgets are 10 ps tighter than it.
+Each crossbar, configuration and BIST port is a register in the slice with at most a port buffer between it and its pin.
+The constraints give the top 60% of that cycle (533 ps) for the wire across the spine, its multiplexers and its own register, and the slice keeps the remaining 329 ps after uncertainty.
+``rst_n`` comes from a register of the top's reset synchronizer beside the slice's pin and ``slice_id`` from tie cells, so their external delays are 20% and 10% of the period.
 There is no combinational path through a partition.
 A descriptor-link input spends its budget in the slice on an input buffer and the wire to its port register (Input stage).
 
-=============================================  ======================  =====================
-Slice ports                                    External delay          Budget in the slice
-=============================================  ======================  =====================
-``din_*`` in, ``din_ready`` out                440 ps                  422 ps
-``dout_*`` out, ``dout_credit`` in             618 ps                  244 ps
-crossbar, configuration, BIST, ``rst_n``,      662 ps                  200 ps
-``slice_id``
-scan ports in shift                            as the top's            as the top's
-=============================================  ======================  =====================
+=================================================  ======================  =====================
+Slice ports                                        External delay          Budget in the slice
+=================================================  ======================  =====================
+``din_*`` in, ``din_ready`` out                    450 ps                  412 ps
+``dout_*`` out, ``dout_credit`` in                 628 ps                  234 ps
+``pnreq_*``, ``pnrsp_*``, ``bankreq_*``,           533 ps (60%)            329 ps
+``bankrsp_*``, ``cfgup_*``, ``cfgbc_*``,
+``bist_*``
+``rst_n``                                          178 ps (20%)            684 ps
+``slice_id``                                       89 ps (10%)             773 ps
+scan ports                                         40% of the period       as the top's
+=================================================  ======================  =====================
 
 The longest top path carries a bank response along most of the spine's length and 60 um across it, through the 8-to-1 select, into a requester's response register.
-At about 0.5 ps an um with repeaters and 60 ps for the select (estimates) it takes about 300 ps of its 662 ps.
+At about 0.5 ps an um with repeaters and 60 ps for the select (estimates) it takes about 300 ps of its 533 ps.
 
 SRAM paths
 ~~~~~~~~~~
