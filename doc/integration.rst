@@ -55,18 +55,23 @@ Slice ``s`` of the south row lies below slice ``s - 4``, so ``din4_*`` shares th
 Bumps and supply
 ~~~~~~~~~~~~~~~~
 
-Supply enters from bumps on a 50 um grid over the whole die, VDD and VSS alternating like a checkerboard.
-The flow places 11 columns and 6 rows, 66 bumps of 16 um, centred on the die with the first (VDD) at x 12.08 um and y 32.68 um (``flow/top/pdn.tcl``, top-ir-1).
-Each bump feeds the mesh at the crossings of its own net's M9 and M8 straps under its footprint, and these feed points are sign-off's power sources.
+Supply enters from bumps of 16 um on a 50 um grid over the whole die, VDD and VSS alternating like a checkerboard.
+The grid is centred on the die, and 11 columns and 6 rows fit, so the block has 66 bumps, 33 on each net.
+The first bump, a VDD bump, stands at x 12.08 um and y 32.68 um, and the nets alternate along every row and column (``flow/top/pdn.tcl``, which writes the positions to ``build/macsec_top/bumps.txt``).
+Each bump feeds the mesh at the crossings of its own net's M9 and M8 straps under its footprint, nine for every bump and 297 on each net (top-ir-2), and these feed points are sign-off's power sources.
 
-=====  ============  ======================  =================  =================================
-Layer  Direction     Straps                  Pitch of a pair    Use
-=====  ============  ======================  =================  =================================
-M9     vertical      0.45 um, VDD and VSS    3.125 um           bump landing, mesh
-M8     horizontal    0.45 um, VDD and VSS    3.125 um           mesh
-M7     vertical      0.544 um, VDD and VSS   12.5 um            down to the slices' M6 pins and
-                                                                the spine's rails
-=====  ============  ======================  =================  =================================
+=====  ============  ==============================  =================  =================================
+Layer  Direction     Straps                          Pitch of a pair    Use
+=====  ============  ==============================  =================  =================================
+M9     vertical      1.44 um, VDD and VSS            5 um               bump landing, mesh
+M8     horizontal    1.44 um, VDD and VSS            5 um               mesh
+M7     vertical      0.544 um, VDD and VSS 0.096 um  6.144 um           down to the slices' M6 pins and
+                     apart                                              the spine's straps, one pair
+                                                                        astride the middle of each slice
+=====  ============  ==============================  =================  =================================
+
+A VDD strap of M9 and one of M8 stand a quarter pitch (1.25 um) left of and below every bump's centre.
+The straps' widths and pitches are those of ``flow/top/settings.tcl``, chosen in top-ir-2.
 
 Keep-outs
 ~~~~~~~~~
