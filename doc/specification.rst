@@ -328,7 +328,9 @@ Each slice has eight chains balanced within 2%.
 Top chain ``k`` runs from ``scan_in[k]`` through the top's own segment ``k``, then through chain ``k`` of slices 0, 1, 2, 3, 7, 6, 5 and 4, to ``scan_out[k]`` on the west edge.
 The eight top chains are balanced within 2% as well.
 Chains are ordered by placement, and the registers behind one clock gate stay together.
-A lockup latch (``DLLx1``) stands wherever a chain changes clock branch and at every partition crossing, where it is the last cell of the launching segment.
+A lockup latch (``DLLx1``, transparent while its clock is low) stands wherever a chain changes clock branch and at every partition crossing.
+A latch at a change of branch is clocked by the launching branch.
+A latch at a partition crossing stands beside the slice's ``scan_in`` pin and is clocked by the slice that it feeds, on which the top's clock-tree stage places it.
 That takes about 80 latches a slice (estimate).
 Chain lengths are to be measured by scan insertion, and the flow's scan shift simulation shifts through all chains on the final netlists.
 

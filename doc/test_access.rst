@@ -64,9 +64,11 @@ Top chain ``k`` starts at ``scan_in[k]`` and runs through the top's own segment 
 That order follows the outline, along the north row from west to east and back along the south row.
 The top's own segments hold 5,966 flops in all, of which 24 have a scan multiplexer on D.
 
-A lockup latch stands in front of every slice's ``scan_in``, so each top chain has eight partition latches.
-At the clock-tree stage each of these latches is moved onto the clock of the slice that it feeds, on a buffer of its own beside that slice's clock pin.
-The latch then opens half a period after the clock reaches the slice's pin, while the registers on both sides of it see the clock a slice's insertion delay later.
+A lockup latch stands beside every slice's ``scan_in`` pin, so each top chain has eight partition latches.
+Scan insertion clocks each of them from the branch that launches into it, the last register of the top's segment or the slice before.
+At the clock-tree stage each one is moved onto the clock of the slice that it feeds, through a buffer of its own placed half way between the driver of that slice's clock net and the slice's eight latches.
+A ``DLLx1`` is transparent while its clock is low.
+The latch therefore holds its bit while the slice's clock is high and passes the next bit from the falling edge, half a period after the clock reaches the slice's pin, and the slice's first register captures it at the next rising edge, a slice's insertion delay after the pin.
 Within the top's segment a latch stands at each change of clock branch, except from a rising-edge register into a falling-edge one, because that link already has half a period of hold margin and a latch there adds a shift cycle.
 
 Every flop drives the chain from ``QN``, and the latches and buffers do not invert.
