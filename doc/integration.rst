@@ -313,7 +313,8 @@ Item                                Figure
 ``scan_chains``                     In the first pass top chain 1 shifted 7,931 cycles for its 7,930 flops (checks-final).
                                     The second pass's scan database shifts every chain (netsim-vector-1), and its final
                                     top netlist does not exist yet.
-``bist_status_reconvergence``       One BIST_STATUS capture can read ``busy`` and ``done`` both at 0 (top-crossings-1).
+``bist_status_reconvergence``       ``busy`` falls one ``clk`` cycle before ``done`` rises, so for one ``tck`` cycle a
+                                    BIST_STATUS capture can read both at 0 (top-crossings-1).
 ``trst_release_rule``               Interface does not state the release rule of ``trst_n`` (top-crossings-1).
 ==================================  ==========================================================================================
 

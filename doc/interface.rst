@@ -265,5 +265,6 @@ A rising request starts BIST: every slice drops ``din<s>_ready``, the core waits
 The march ends by writing the cleared background of the reset (invalid map and secure channel entries, exhausted PNs), and then ``done`` rises with the fail bits valid.
 Withdrawing the request drops ``done`` and returns the inputs to traffic.
 The fail bits read 0 from the start of a run until its ``done``, then keep their value until the next BIST or a core reset, which clears them.
-``busy`` is 1 from the accepted rise of the request until the march has ended.
+``busy`` is 1 from the accepted rise of the request until the march has ended or the request is withdrawn.
+After a withdrawal during the march it reads 0 while the slices finish the march.
 ``tdo`` is 0 outside the Shift-IR and Shift-DR states.

@@ -151,7 +151,8 @@ BIST_STATUS
 Bit          Name          Meaning
 ===========  ============  =========================================================================
 0            ``done``      the march has ended and the fail bits are valid, until the request falls
-1            ``busy``      the core has taken a request and its march has not ended
+1            ``busy``      the core has taken a request that still stands, and its march has not
+                           ended
 2 + m        fail ``m``    SRAM ``m`` failed the last completed march
 ===========  ============  =========================================================================
 
@@ -208,7 +209,7 @@ Polling with one IR and one DR scan of BIST_STATUS (65 cycles a read) saw ``done
 With another ``clk`` period the wait scales with it, whereas polling until ``done`` reads 1 does not depend on the ratio of the clocks.
 
 Poll on ``done`` alone.
-``busy`` falls one ``clk`` cycle before ``done`` rises, so one capture at the end of a march can read both at 0 (``bist_status_reconvergence`` in the open items).
+``busy`` falls one ``clk`` cycle before ``done`` rises, and each crosses into ``tck`` through its own synchronizer, so for one ``tck`` cycle at the end of a march a capture can read both at 0 (``bist_status_reconvergence`` in ``signoff/pending``).
 
 Sequence in the core
 ~~~~~~~~~~~~~~~~~~~~
@@ -249,6 +250,7 @@ The tables must be written again before traffic.
 
 A withdrawal of the request, a ``trst_n`` or a Test-Logic-Reset before ``bist_run`` cancels the run and leaves the tables as they were.
 Once the march has started it runs to its end, the inputs open after it without ``done``, and the tables are cleared.
+``busy`` falls at the first ``clk`` edge after the withdrawal reaches the core, so it reads 0 while the slices finish such a march with their inputs still closed.
 A core reset stops BIST at once, clears the tables as after any reset, and clears ``done``, ``busy`` and the fail bits.
 A request that is high when the core leaves reset is taken as already seen, so BIST starts again only after the request is withdrawn and raised.
 
