@@ -53,7 +53,7 @@ The last column names the run that covers each case and its result on the RTL of
      - With VDD and VSS bumps alternating on the 50 um grid, each bump carries twice the current, and the top's mesh, sized for a share of 1.8%, was estimated at 3.4% at 1.25 times power.
      - major
      - The limit is split 2.0% to the top and 0.4% to the slice at the workload's power, the M8 and M9 straps are sized from the top's share, and each bump feeds the mesh over its footprint on M9.
-     - the top's own drop analysis: 1.86% at 1.25 times the planned load (top-ir-1, estimate); sign-off ``ir`` at both levels not run yet
+     - the top's own drop analysis: 1.81% at 1.25 times the slice's signed-off power (top-ir-2, estimate); sign-off ``ir`` on the slice: 0.78%, fail (slice-signoff-3); the project's 1.25 times check: 2.82% summed, fails on the slice's share (top-ir-2); sign-off ``ir`` on the top: not run yet
    * - R8
      - In shift mode ``scan_en`` holds every clock gate's SE at 1 and OpenSTA passes no clock through it, so the flow's hold repair leaves about 38,000 gated flops untimed that sign-off then times. Chains that change gate at every flop would need thousands of lockup latches.
      - major

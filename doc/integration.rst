@@ -203,20 +203,24 @@ whole block                            about 421 mW    about 527 mW    sum of th
 =====================================  ==============  ==============  ==================================================
 
 The top's own power at the workload has not been measured, because sign-off's power check has not run on the top.
-The top's power grid was sized, and its static drop estimated, with 19 mW a slice (top-ir-1), less than half of the slice's measured power.
+The top's grid is sized for the slice's signed-off 48.1 mW (top-ir-2).
 
-=========  =============================  =========================  ===============================================
-Level      Static drop                    Limit                      Run
-=========  =============================  =========================  ===============================================
-slice      0.78% (VSS), 0.66% (VDD) at    0.4% at the workload's     slice-signoff-3 (sign-off)
-           the workload's power           power
-slice      0.22% (VDD), 0.23% (VSS)       0.4%                       slice-ir-2, the next grid, the flow's own
-                                                                     estimate, not built
-top        1.86% at 1.25 times the        2.0%                       top-ir-1, OpenROAD's own analysis, estimate
-           planned load
-=========  =============================  =========================  ===============================================
+=========  ===============================  ===========================  ============================================
+Level      Static drop                      Limit                        Run
+=========  ===============================  ===========================  ============================================
+slice      0.78% (VSS), 0.66% (VDD) at      0.4% at the workload's       slice-signoff-3 (sign-off)
+           the workload's power             power
+slice      1.01% (VDD), 1.02% (VSS) at      0.5% at 1.25 times           top-ir-2, the project's check on the second
+           1.25 times                                                    pass's slice
+slice      0.22% (VDD), 0.23% (VSS) at      0.4% at the workload's       slice-ir-2, the third pass's grid in an
+           the workload's power             power                        estimate with OpenROAD's analysis, no check
+top        1.81% at 1.25 times the          2.5% at 1.25 times, 2.0%     top-ir-2, OpenROAD's own analysis on scratch
+           workload's power, 1.83% with     in the flow's sizing         copies of the second pass's top, estimate
+           the placed top's cells
+=========  ===============================  ===========================  ============================================
 
 The drops of the two levels add, and the specification's limit for both is 3% at 1.25 times full-rate power (Specification, Power grid).
+The project's check adds them to 2.82% on each rail and fails on the slice's share (top-ir-2).
 
 Views
 -----
@@ -296,12 +300,12 @@ Power and static drop
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``ir_drop_levels``,                 The slice drops 0.78% (VSS) against 0.4% (slice-signoff-3). The next grid reads 0.23%
-``macsec_slice:ir:*``               in the flow's own estimate and has not been built (slice-ir-2).
-``slice_power_plan``                A slice draws 48.1 mW at the workload, and the top's grid was sized for 19 mW.
-``ir_check_load_model``             The project's own IR check read 0.34% where sign-off read 0.78% (slice-ir-2).
-``macsec_top:power:*``,             Sign-off's power and drop checks have not run on the top (top-signoff-1). The flow's
-``macsec_top:ir:*``                 own analysis gave 1.86% (top-ir-1).
+``ir_drop_levels``,                 The slice drops 0.78% (VSS) and 0.66% (VDD) against 0.4% (slice-signoff-3). The
+``macsec_slice:ir:*``               third pass's grid reads 0.23% in an estimate and has not been through sign-off
+                                    (slice-ir-2). The project's check sums 2.82% at 1.25 times and fails on the slice's
+                                    share (top-ir-2).
+``macsec_top:power:*``,             Sign-off's power and drop checks did not run on the top, because its netlist had split
+``macsec_top:ir:*``                 ports (top-signoff-1). The flow's own analysis gives 1.81% on the grid of top-ir-2.
 ==================================  ==========================================================================================
 
 Test
