@@ -38,12 +38,12 @@ The last column names the run that covers each case and its result on the RTL of
      - The TAP's ``tck`` registers (controller, instruction register, status and synchronizer stages) are in no chain, so scan is not full.
      - blocker
      - In ``test_mode`` they take ``clk`` through a wrapped clock multiplexer, ``trst_n`` is blocked, and their asynchronously reset flops get a scan multiplexer on D.
-     - scan shift simulation on the final netlists: not run yet (no scan in the committed flow)
+     - the chain check: every register of the top on a chain, pass (checks-final); ``sim-shift-top`` on the first pass's final netlists: seven chains pass, chain 1, which holds the TAP's falling-edge registers, shifts 7,931 cycles for its 7,930 flops, fail (checks-final, netsim-bringup); on the second pass's scan databases every chain shifts, pass (netsim-vector-1); on the second pass's final netlists not run yet (no final top); ``test=bist`` (IDCODE and BYPASS on ``clk`` in ``test_mode`` with ``trst_n`` blocked): pass
    * - R5
      - BIST started in traffic overwrites live tables (an SA at PN 0x1000 restarts at 1 and reissues PNs), and a core reset alone in mid-march starts BIST again from the ``tck`` request that is still high.
      - major
      - BIST starts only with every slice idle and ``din_ready`` low until it ends, the march ends on the reset background (invalid entries, exhausted PNs), and a request that is high when the core leaves reset is taken as seen.
-     - ``test=bist`` (BIST request in traffic), ``test=reset_bist`` (``rst_n`` in each of 61 cycles after the request and in mid-march): pass; BIST on the final netlists not run yet
+     - ``test=bist`` (BIST request in traffic), ``test=reset_bist`` (``rst_n`` in each of 61 cycles after the request and in mid-march): pass; ``sim-bist-top`` through the TAP on the first pass's final netlists, all 48 macros: pass (checks-final); ``sim-bist-slice`` on the second pass's final slice netlist: pass (netsim-slice-2); ``sim-bist-top`` on the second pass's scan databases: pass (netsim-vector-1); on the second pass's final top netlist not run yet
    * - R6
      - A PN write takes a slot between two draws of one SA. The second draw is forwarded from the result register, which the write did not load, and stores x + 2 over the written value.
      - major
