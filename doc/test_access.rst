@@ -203,7 +203,9 @@ Step  TAP operation                                   ``tck``     Expected on ``
 
 An IR scan takes 4 cycles to reach Shift-IR, 4 to shift and 2 to return, and a DR scan of ``n`` bits takes ``n + 5``.
 The request rises at the Update-DR of step 6.
-The march then takes 5,405 ``clk`` cycles until ``done`` rises in the core, and ``done`` reaches the TAP two ``tck`` edges later.
+Each SRAM then marches for 21 N + 6 ``clk`` cycles after ``bist_run`` for its N words (the march column of the SRAM table), so the 256-word tables set the length.
+A slice raises ``bist_done`` one cycle after its last SRAM ends, 5,383 cycles after ``bist_run``, which ``sim-bist-slice`` prints on the second pass's final slice netlist (netsim-slice-2).
+From the request, ``done`` rises in the core after 5,405 ``clk`` cycles and reaches the TAP two ``tck`` edges later.
 At 1.125 GHz and 50 MHz that is 242 ``tck`` cycles after Update-DR (bist-sequence-1).
 Polling with one IR and one DR scan of BIST_STATUS (65 cycles a read) saw ``done`` on the fifth read in ``sim-bist-top`` (checks-final).
 With another ``clk`` period the wait scales with it, whereas polling until ``done`` reads 1 does not depend on the ratio of the clocks.
@@ -215,6 +217,8 @@ Sequence in the core
 ~~~~~~~~~~~~~~~~~~~~
 
 The table counts ``clk`` edges after the request rises, in the RTL run of bist-sequence-1 with idle traffic ports.
+That run used the RTL of commit ``b70c3bd``, before the slices' descriptor port registers and the pipelined crossbar match.
+The BIST control and the march engines have not changed since, but the figures have not been read again on the current RTL.
 
 ==============================================  ===========  ==============================
 Event                                           ``clk``      Cause of the delay
