@@ -128,7 +128,7 @@ Reset        Minimum length        Use
 ``trst_n``   one ``tck`` period    TAP reset, asynchronous
 ===========  ====================  ======================================================================
 
-After ``rst_n`` rises, each slice clears its tables before it raises ``din<s>_ready``, which took 267 ``clk`` cycles in ``sim-four-state`` on the first pass's final netlists (checks-final).
+After ``rst_n`` rises, each slice clears its tables before it raises ``din<s>_ready``, which took 267 ``clk`` cycles at the block's pins in ``sim-four-state`` on the synthesized netlists (netsim-bringup).
 A core reset drops every descriptor in flight.
 The egress pipeline and every crypto engine must therefore be reset together with the core, and an engine must return no credit for a descriptor that it received before the reset.
 After reset each output link holds 8 credits, so each engine must accept 8 descriptors.
@@ -174,14 +174,14 @@ Latency and throughput
 ============================================  ======================  ===============================================
 Figure                                        Value                   Source
 ============================================  ======================  ===============================================
-latency, descriptor in to descriptor out,     13 ``clk`` cycles       ``test=workload`` on the RTL at commit
-without contention                                                    ``b70c3bd``, ``bench_latency_cycles``
+latency, descriptor in to descriptor out,     14 ``clk`` cycles       ``test=workload`` with the pipelined match,
+without contention                                                    ``bench_latency_cycles`` (top-xbar-1)
 latency goal                                  at most 15 cycles       the specification's limits
 throughput per slice, without contention      1 descriptor a cycle    ``test=workload``, 1,000 per 1,000 cycles
-throughput, all slices on random banks        926 per 1,000 cycles    ``test=contended``
+throughput, all slices on random banks        933 per 1,000 cycles    ``test=contended`` (top-xbar-1)
 ============================================  ======================  ===============================================
 
-The two cycles between 13 and 15 are kept for pipeline stages on the spine (Specification, Latency).
+The second pass of the crossbar's match took one of the two spare cycles, and the one left between 14 and 15 is kept for a register that timing closure may add on the spine (Specification, Latency).
 A stage added to the crossbar or to the slices' inputs adds its cycles to the latency, and this table must then be read again from the bench.
 
 Power
@@ -267,11 +267,16 @@ Item                                Figure
 ==================================  ==========================================================================================
 ``top_timing``,                     The first pass, routed, missed setup by 338.7 ps (slow) and hold by 23.3 ps (slow) and
 ``macsec_top:slack:*``              13.9 ps (fast) in the flow (top-route-1). Sign-off read setup -222.7 ps and output hold
-                                    -9.9 ps on 100 ``dout`` bits (top-signoff-1). The second pass leaves 482 functional
-                                    setup misses of -72 to -108.8 ps at global route (top-route-3).
-``slice_input_window``              ``din_valid`` and ``dout_credit`` have no window between the top's hold and the slice's
-                                    setup. ``din_valid`` reads -10.0 ps setup (slow) and -2.1 ps hold (fast), and
-                                    ``dout_credit`` -15.6 ps setup (top-route-3).
+                                    -9.9 ps on 100 ``dout`` bits (top-signoff-1). The second pass left 482 functional
+                                    setup misses of -72 to -108.8 ps at global route (top-route-3). In the third pass, after
+                                    the route stage's repair at global route, every crossbar path closes and setup misses
+                                    by 304.5 ps (TAP), 19.4 ps (``dout_credit``) and 13.7 ps (one ``pnrsp_pn`` bit), hold by
+                                    92.8 ps (TAP) and 12.2 ps (``dout_credit``) at fast (top-cts-6). Not detailed-routed.
+``slice_input_window``              Each descriptor-link input of the slice now meets one port register (slice-synth-2).
+                                    On the third pass's tree every link pin has a window at both corners, narrowest at
+                                    ``dout_credit`` (+4.0 ps setup, +9.0 ps hold, top-cts-5). At global route before repair
+                                    ``dout_credit`` reads +7.5 ps setup and -16.5 ps hold (top-cts-6), so it has no window
+                                    once its hold is repaired. Not read on the routed slice's views.
 ``macsec_slice:slack:*``            Setup misses by 21.9 ps at SS on one endpoint, ``pnrsp_pn[44]`` into
                                     ``u_rob.land_pn[44]`` (slice-signoff-3).
 ``flat_timing``                     The first pass read setup -248.8 ps (slow) and hold -47.7 ps (fast) with 44,486 SPEF
@@ -286,9 +291,11 @@ Clocks and electrical
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``clock_tree``                      The slices' registers sat 89 to 114 ps after the top's own in the first pass
-                                    (top-route-1), against 44.4 ps. The second pass read -14.6 ps (slow) and +16.8 ps
-                                    (fast) at global route, with 93 clock pins over 60 ps (top-route-3).
+``clock_tree``                      The slices' offset from the top's registers is bounded by 44.4 ps, and the first and
+                                    second passes' offsets are under Insertion delay. The second pass had 93 clock pins over
+                                    60 ps (top-route-3). In the third pass the slices sit -13.5 ps (slow) and +15.1 ps
+                                    (fast) off (top-cts-5), the top's core flops lie 49.9 ps apart at slow, and the TAP's
+                                    flops on ``clk`` arrive at 651.7 to 1,354.4 ps (top-cts-6). Not run on final data.
 ``macsec_slice:clocks:slew/*``      23 of 7,314 clock pins exceed 60 ps at TT, worst 112.5 ps (slice-signoff-3).
 ``macsec_top:clocks:slew/*``        55 of 6,292 clock pins exceed 60 ps at TT, worst 92.4 ps (top-signoff-1).
 ``macsec_top:electrical:*``         41 pins exceed 0.32 ns of slew at SS, worst 0.405 ns (top-signoff-1).
@@ -336,5 +343,6 @@ Item                                Figure
 ``macsec_top:crossings:*``          77 crossings were unlisted in top-signoff-1. All 263 are listed on the first pass's
                                     data (top-crossings-1).
 ``macsec_top:levels:*``             The slice's own sign-off is not PASS.
-``slice_utilization``               The slice holds 55.6% of its core against 52% +- 2 points (slice-signoff-3).
+``slice_utilization``               The slice holds 55.6% of its core against 52% +- 2 points (slice-signoff-3). The third
+                                    pass reads 52% at the tree (slice-cts-2), and its routed figure is not measured.
 ==================================  ==========================================================================================

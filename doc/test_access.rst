@@ -181,7 +181,7 @@ Procedure
 ~~~~~~~~~
 
 The sequence below starts the BIST of all 48 SRAMs, waits for it and reads the result.
-It needs ``clk`` running at its functional period, ``test_mode`` and ``scan_en`` at 0, and the core out of reset with its tables cleared (every ``din<s>_ready`` high, 267 ``clk`` cycles after ``rst_n`` rises in ``sim-four-state``, checks-final).
+It needs ``clk`` running at its functional period, ``test_mode`` and ``scan_en`` at 0, and the core out of reset with its tables cleared (every ``din<s>_ready`` high, Integration, Resets).
 Each TAP operation starts and ends in Run-Test/Idle, and the ``tck`` count is that of ``tb/netlist/bist_top_tb.sv``.
 
 ====  ==============================================  ==========  ==========================================================
