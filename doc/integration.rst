@@ -113,6 +113,7 @@ top's registers, mean, at the tree stage           618                          
 
 In the first pass the slices' registers sat 114, 99 and 89 ps after the top's own, because the top was balanced to the slice's estimated insertion.
 The second pass balances to the routed slice, and the offset read -14.6 ps (slow) and +16.8 ps (fast) at global route (top-route-3).
+The third pass's tree, measured at global route, is given in Specification, Clocking (top-cts-4).
 ``tck``'s insertion to the TAP was not reported.
 
 Resets

@@ -246,7 +246,7 @@ Results and side effects
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A good part reads ``done`` 1, ``busy`` 0 and all 48 fail bits 0 in step 8.
-A macro with a fault reads its own fail bit at 1. With an address bit of every SecY map held at 0 (``+fakeram7_256x32_addr_stuck0=3``), the netlist run reads bits 2, 8, 14 and so on up to 44, one in each slice (netsim-bringup).
+A macro with a fault reads its own fail bit at 1. With an address bit of every SecY map held at 0 (``+fakeram7_256x32_addr_stuck0=3``), ``sim-bist-top`` on the synthesized netlists reads bits 2, 8, 14 and so on up to 44, one in each slice (netsim-bringup).
 The fail bits read 0 from the start of a run until its ``done``, then keep their value until the next run or a core reset.
 
 A march leaves every SRAM at the background of a core reset: the SecY map and secure channel entries invalid, every PN exhausted and the reorder-buffer words at 0.
