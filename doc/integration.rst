@@ -55,18 +55,23 @@ Slice ``s`` of the south row lies below slice ``s - 4``, so ``din4_*`` shares th
 Bumps and supply
 ~~~~~~~~~~~~~~~~
 
-Supply enters from bumps on a 50 um grid over the whole die, VDD and VSS alternating like a checkerboard.
-The flow places 11 columns and 6 rows, 66 bumps of 16 um, centred on the die with the first (VDD) at x 12.08 um and y 32.68 um (``flow/top/pdn.tcl``, top-ir-1).
-Each bump feeds the mesh at the crossings of its own net's M9 and M8 straps under its footprint, and these feed points are sign-off's power sources.
+Supply enters from bumps of 16 um on a 50 um grid over the whole die, VDD and VSS alternating like a checkerboard.
+The grid is centred on the die, and 11 columns and 6 rows fit, so the block has 66 bumps, 33 on each net.
+The first bump, a VDD bump, stands at x 12.08 um and y 32.68 um, and the nets alternate along every row and column (``flow/top/pdn.tcl``, which writes the positions to ``build/macsec_top/bumps.txt``).
+Each bump feeds the mesh at the crossings of its own net's M9 and M8 straps under its footprint, nine for every bump and 297 on each net (top-ir-2), and these feed points are sign-off's power sources.
 
-=====  ============  ======================  =================  =================================
-Layer  Direction     Straps                  Pitch of a pair    Use
-=====  ============  ======================  =================  =================================
-M9     vertical      0.45 um, VDD and VSS    3.125 um           bump landing, mesh
-M8     horizontal    0.45 um, VDD and VSS    3.125 um           mesh
-M7     vertical      0.544 um, VDD and VSS   12.5 um            down to the slices' M6 pins and
-                                                                the spine's rails
-=====  ============  ======================  =================  =================================
+=====  ============  ==============================  =================  =================================
+Layer  Direction     Straps                          Pitch of a pair    Use
+=====  ============  ==============================  =================  =================================
+M9     vertical      1.44 um, VDD and VSS            5 um               bump landing, mesh
+M8     horizontal    1.44 um, VDD and VSS            5 um               mesh
+M7     vertical      0.544 um, VDD and VSS 0.096 um  6.144 um           down to the slices' M6 pins and
+                     apart                                              the spine's straps, one pair
+                                                                        astride the middle of each slice
+=====  ============  ==============================  =================  =================================
+
+A VDD strap of M9 and one of M8 stand a quarter pitch (1.25 um) left of and below every bump's centre.
+The straps' widths and pitches are those of ``flow/top/settings.tcl``, chosen in top-ir-2.
 
 Keep-outs
 ~~~~~~~~~
@@ -108,6 +113,7 @@ top's registers, mean, at the tree stage           618                          
 
 In the first pass the slices' registers sat 114, 99 and 89 ps after the top's own, because the top was balanced to the slice's estimated insertion.
 The second pass balances to the routed slice, and the offset read -14.6 ps (slow) and +16.8 ps (fast) at global route (top-route-3).
+The third pass's tree, measured at global route, is given in Specification, Clocking (top-cts-4).
 ``tck``'s insertion to the TAP was not reported.
 
 Resets
@@ -123,7 +129,7 @@ Reset        Minimum length        Use
 ``trst_n``   one ``tck`` period    TAP reset, asynchronous
 ===========  ====================  ======================================================================
 
-After ``rst_n`` rises, each slice clears its tables before it raises ``din<s>_ready``, which took 267 ``clk`` cycles in ``sim-four-state`` on the first pass's final netlists (checks-final).
+After ``rst_n`` rises, each slice clears its tables before it raises ``din<s>_ready``, which took 267 ``clk`` cycles at the block's pins in ``sim-four-state`` on the synthesized netlists (netsim-bringup).
 A core reset drops every descriptor in flight.
 The egress pipeline and every crypto engine must therefore be reset together with the core, and an engine must return no credit for a descriptor that it received before the reset.
 After reset each output link holds 8 credits, so each engine must accept 8 descriptors.
@@ -160,20 +166,23 @@ Ports                                 Clock  Outside         Inside the block   
 
 Scan ports keep 40% of the core period outside shift, and the descriptor ports keep their functional budgets in shift (``signoff/macsec_top.toml``).
 
+Of the budgets inside the block, the slice's own constraints take 412 ps of a descriptor input's 462 ps and 234 ps of an output's 284 ps.
+The remaining 50 ps are the top's, for its port buffer and the wire from the block's pin to the slice's pin (Specification, Partition budgets).
+
 Latency and throughput
 ----------------------
 
 ============================================  ======================  ===============================================
 Figure                                        Value                   Source
 ============================================  ======================  ===============================================
-latency, descriptor in to descriptor out,     13 ``clk`` cycles       ``test=workload`` on the RTL at commit
-without contention                                                    ``b70c3bd``, ``bench_latency_cycles``
+latency, descriptor in to descriptor out,     14 ``clk`` cycles       ``test=workload`` with the pipelined match,
+without contention                                                    ``bench_latency_cycles`` (top-xbar-1)
 latency goal                                  at most 15 cycles       the specification's limits
 throughput per slice, without contention      1 descriptor a cycle    ``test=workload``, 1,000 per 1,000 cycles
-throughput, all slices on random banks        926 per 1,000 cycles    ``test=contended``
+throughput, all slices on random banks        933 per 1,000 cycles    ``test=contended`` (top-xbar-1)
 ============================================  ======================  ===============================================
 
-The two cycles between 13 and 15 are kept for pipeline stages on the spine (Specification, Latency).
+The second pass of the crossbar's match took one of the two spare cycles, and the one left between 14 and 15 is kept for a register that timing closure may add on the spine (Specification, Latency).
 A stage added to the crossbar or to the slices' inputs adds its cycles to the latency, and this table must then be read again from the bench.
 
 Power
@@ -195,20 +204,24 @@ whole block                            about 421 mW    about 527 mW    sum of th
 =====================================  ==============  ==============  ==================================================
 
 The top's own power at the workload has not been measured, because sign-off's power check has not run on the top.
-The top's power grid was sized, and its static drop estimated, with 19 mW a slice (top-ir-1), less than half of the slice's measured power.
+The top's grid is sized for the slice's signed-off 48.1 mW (top-ir-2).
 
-=========  =============================  =========================  ===============================================
-Level      Static drop                    Limit                      Run
-=========  =============================  =========================  ===============================================
-slice      0.78% (VSS), 0.66% (VDD) at    0.4% at the workload's     slice-signoff-3 (sign-off)
-           the workload's power           power
-slice      0.22% (VDD), 0.23% (VSS)       0.4%                       slice-ir-2, the next grid, the flow's own
-                                                                     estimate, not built
-top        1.86% at 1.25 times the        2.0%                       top-ir-1, OpenROAD's own analysis, estimate
-           planned load
-=========  =============================  =========================  ===============================================
+=========  ===============================  ===========================  ============================================
+Level      Static drop                      Limit                        Run
+=========  ===============================  ===========================  ============================================
+slice      0.78% (VSS), 0.66% (VDD) at      0.4% at the workload's       slice-signoff-3 (sign-off)
+           the workload's power             power
+slice      1.01% (VDD), 1.02% (VSS) at      0.5% at 1.25 times           top-ir-2, the project's check on the second
+           1.25 times                                                    pass's slice
+slice      0.22% (VDD), 0.23% (VSS) at      0.4% at the workload's       slice-ir-2, the third pass's grid in an
+           the workload's power             power                        estimate with OpenROAD's analysis, no check
+top        1.81% at 1.25 times the          2.5% at 1.25 times, 2.0%     top-ir-2, OpenROAD's own analysis on scratch
+           workload's power, 1.83% with     in the flow's sizing         copies of the second pass's top, estimate
+           the placed top's cells
+=========  ===============================  ===========================  ============================================
 
 The drops of the two levels add, and the specification's limit for both is 3% at 1.25 times full-rate power (Specification, Power grid).
+The project's check adds them to 2.82% on each rail and fails on the slice's share (top-ir-2).
 
 Views
 -----
@@ -255,11 +268,16 @@ Item                                Figure
 ==================================  ==========================================================================================
 ``top_timing``,                     The first pass, routed, missed setup by 338.7 ps (slow) and hold by 23.3 ps (slow) and
 ``macsec_top:slack:*``              13.9 ps (fast) in the flow (top-route-1). Sign-off read setup -222.7 ps and output hold
-                                    -9.9 ps on 100 ``dout`` bits (top-signoff-1). The second pass leaves 482 functional
-                                    setup misses of -72 to -108.8 ps at global route (top-route-3).
-``slice_input_window``              ``din_valid`` and ``dout_credit`` have no window between the top's hold and the slice's
-                                    setup. ``din_valid`` reads -10.0 ps setup (slow) and -2.1 ps hold (fast), and
-                                    ``dout_credit`` -15.6 ps setup (top-route-3).
+                                    -9.9 ps on 100 ``dout`` bits (top-signoff-1). The second pass left 482 functional
+                                    setup misses of -72 to -108.8 ps at global route (top-route-3). In the third pass, after
+                                    the route stage's repair at global route, every crossbar path closes and setup misses
+                                    by 304.5 ps (TAP), 19.4 ps (``dout_credit``) and 13.7 ps (one ``pnrsp_pn`` bit), hold by
+                                    92.8 ps (TAP) and 12.2 ps (``dout_credit``) at fast (top-cts-6). Not detailed-routed.
+``slice_input_window``              Each descriptor-link input of the slice now meets one port register (slice-synth-2).
+                                    On the third pass's tree every link pin has a window at both corners, narrowest at
+                                    ``dout_credit`` (+4.0 ps setup, +9.0 ps hold, top-cts-5). At global route before repair
+                                    ``dout_credit`` reads +7.5 ps setup and -16.5 ps hold (top-cts-6), so it has no window
+                                    once its hold is repaired. Not read on the routed slice's views.
 ``macsec_slice:slack:*``            Setup misses by 21.9 ps at SS on one endpoint, ``pnrsp_pn[44]`` into
                                     ``u_rob.land_pn[44]`` (slice-signoff-3).
 ``flat_timing``                     The first pass read setup -248.8 ps (slow) and hold -47.7 ps (fast) with 44,486 SPEF
@@ -274,9 +292,11 @@ Clocks and electrical
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``clock_tree``                      The slices' registers sat 89 to 114 ps after the top's own in the first pass
-                                    (top-route-1), against 44.4 ps. The second pass read -14.6 ps (slow) and +16.8 ps
-                                    (fast) at global route, with 93 clock pins over 60 ps (top-route-3).
+``clock_tree``                      The slices' offset from the top's registers is bounded by 44.4 ps, and the first and
+                                    second passes' offsets are under Insertion delay. The second pass had 93 clock pins over
+                                    60 ps (top-route-3). In the third pass the slices sit -13.5 ps (slow) and +15.1 ps
+                                    (fast) off (top-cts-5), the top's core flops lie 49.9 ps apart at slow, and the TAP's
+                                    flops on ``clk`` arrive at 651.7 to 1,354.4 ps (top-cts-6). Not run on final data.
 ``macsec_slice:clocks:slew/*``      23 of 7,314 clock pins exceed 60 ps at TT, worst 112.5 ps (slice-signoff-3).
 ``macsec_top:clocks:slew/*``        55 of 6,292 clock pins exceed 60 ps at TT, worst 92.4 ps (top-signoff-1).
 ``macsec_top:electrical:*``         41 pins exceed 0.32 ns of slew at SS, worst 0.405 ns (top-signoff-1).
@@ -288,12 +308,12 @@ Power and static drop
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``ir_drop_levels``,                 The slice drops 0.78% (VSS) against 0.4% (slice-signoff-3). The next grid reads 0.23%
-``macsec_slice:ir:*``               in the flow's own estimate and has not been built (slice-ir-2).
-``slice_power_plan``                A slice draws 48.1 mW at the workload, and the top's grid was sized for 19 mW.
-``ir_check_load_model``             The project's own IR check read 0.34% where sign-off read 0.78% (slice-ir-2).
-``macsec_top:power:*``,             Sign-off's power and drop checks have not run on the top (top-signoff-1). The flow's
-``macsec_top:ir:*``                 own analysis gave 1.86% (top-ir-1).
+``ir_drop_levels``,                 The slice drops 0.78% (VSS) and 0.66% (VDD) against 0.4% (slice-signoff-3). The
+``macsec_slice:ir:*``               third pass's grid reads 0.23% in an estimate and has not been through sign-off
+                                    (slice-ir-2). The project's check sums 2.82% at 1.25 times and fails on the slice's
+                                    share (top-ir-2).
+``macsec_top:power:*``,             Sign-off's power and drop checks did not run on the top, because its netlist had split
+``macsec_top:ir:*``                 ports (top-signoff-1). The flow's own analysis gives 1.81% on the grid of top-ir-2.
 ==================================  ==========================================================================================
 
 Test
@@ -305,7 +325,8 @@ Item                                Figure
 ``scan_chains``                     In the first pass top chain 1 shifted 7,931 cycles for its 7,930 flops (checks-final).
                                     The second pass's scan database shifts every chain (netsim-vector-1), and its final
                                     top netlist does not exist yet.
-``bist_status_reconvergence``       One BIST_STATUS capture can read ``busy`` and ``done`` both at 0 (top-crossings-1).
+``bist_status_reconvergence``       ``busy`` falls one ``clk`` cycle before ``done`` rises, so for one ``tck`` cycle a
+                                    BIST_STATUS capture can read both at 0 (top-crossings-1).
 ``trst_release_rule``               Interface does not state the release rule of ``trst_n`` (top-crossings-1).
 ==================================  ==========================================================================================
 
@@ -323,5 +344,6 @@ Item                                Figure
 ``macsec_top:crossings:*``          77 crossings were unlisted in top-signoff-1. All 263 are listed on the first pass's
                                     data (top-crossings-1).
 ``macsec_top:levels:*``             The slice's own sign-off is not PASS.
-``slice_utilization``               The slice holds 55.6% of its core against 52% +- 2 points (slice-signoff-3).
+``slice_utilization``               The slice holds 55.6% of its core against 52% +- 2 points (slice-signoff-3). The third
+                                    pass reads 52% at the tree (slice-cts-2), and its routed figure is not measured.
 ==================================  ==========================================================================================

@@ -64,9 +64,11 @@ Top chain ``k`` starts at ``scan_in[k]`` and runs through the top's own segment 
 That order follows the outline, along the north row from west to east and back along the south row.
 The top's own segments hold 5,966 flops in all, of which 24 have a scan multiplexer on D.
 
-A lockup latch stands in front of every slice's ``scan_in``, so each top chain has eight partition latches.
-At the clock-tree stage each of these latches is moved onto the clock of the slice that it feeds, on a buffer of its own beside that slice's clock pin.
-The latch then opens half a period after the clock reaches the slice's pin, while the registers on both sides of it see the clock a slice's insertion delay later.
+A lockup latch stands beside every slice's ``scan_in`` pin, so each top chain has eight partition latches.
+Scan insertion clocks each of them from the branch that launches into it, the last register of the top's segment or the slice before.
+At the clock-tree stage each one is moved onto the clock of the slice that it feeds, through a buffer of its own placed half way between the driver of that slice's clock net and the slice's eight latches.
+A ``DLLx1`` is transparent while its clock is low.
+The latch therefore holds its bit while the slice's clock is high and passes the next bit from the falling edge, half a period after the clock reaches the slice's pin, and the slice's first register captures it at the next rising edge, a slice's insertion delay after the pin.
 Within the top's segment a latch stands at each change of clock branch, except from a rising-edge register into a falling-edge one, because that link already has half a period of hold margin and a latch there adds a shift cycle.
 
 Every flop drives the chain from ``QN``, and the latches and buffers do not invert.
@@ -149,7 +151,8 @@ BIST_STATUS
 Bit          Name          Meaning
 ===========  ============  =========================================================================
 0            ``done``      the march has ended and the fail bits are valid, until the request falls
-1            ``busy``      the core has taken a request and its march has not ended
+1            ``busy``      the core has taken a request that still stands, and its march has not
+                           ended
 2 + m        fail ``m``    SRAM ``m`` failed the last completed march
 ===========  ============  =========================================================================
 
@@ -178,7 +181,7 @@ Procedure
 ~~~~~~~~~
 
 The sequence below starts the BIST of all 48 SRAMs, waits for it and reads the result.
-It needs ``clk`` running at its functional period, ``test_mode`` and ``scan_en`` at 0, and the core out of reset with its tables cleared (every ``din<s>_ready`` high, 267 ``clk`` cycles after ``rst_n`` rises in ``sim-four-state``, checks-final).
+It needs ``clk`` running at its functional period, ``test_mode`` and ``scan_en`` at 0, and the core out of reset with its tables cleared (every ``din<s>_ready`` high, Integration, Resets).
 Each TAP operation starts and ends in Run-Test/Idle, and the ``tck`` count is that of ``tb/netlist/bist_top_tb.sv``.
 
 ====  ==============================================  ==========  ==========================================================
@@ -200,18 +203,22 @@ Step  TAP operation                                   ``tck``     Expected on ``
 
 An IR scan takes 4 cycles to reach Shift-IR, 4 to shift and 2 to return, and a DR scan of ``n`` bits takes ``n + 5``.
 The request rises at the Update-DR of step 6.
-The march then takes 5,405 ``clk`` cycles until ``done`` rises in the core, and ``done`` reaches the TAP two ``tck`` edges later.
+Each SRAM then marches for 21 N + 6 ``clk`` cycles after ``bist_run`` for its N words (the march column of the SRAM table), so the 256-word tables set the length.
+A slice raises ``bist_done`` one cycle after its last SRAM ends, 5,383 cycles after ``bist_run``, which ``sim-bist-slice`` prints on the second pass's final slice netlist (netsim-slice-2).
+From the request, ``done`` rises in the core after 5,405 ``clk`` cycles and reaches the TAP two ``tck`` edges later.
 At 1.125 GHz and 50 MHz that is 242 ``tck`` cycles after Update-DR (bist-sequence-1).
 Polling with one IR and one DR scan of BIST_STATUS (65 cycles a read) saw ``done`` on the fifth read in ``sim-bist-top`` (checks-final).
 With another ``clk`` period the wait scales with it, whereas polling until ``done`` reads 1 does not depend on the ratio of the clocks.
 
 Poll on ``done`` alone.
-``busy`` falls one ``clk`` cycle before ``done`` rises, so one capture at the end of a march can read both at 0 (``bist_status_reconvergence`` in the open items).
+``busy`` falls one ``clk`` cycle before ``done`` rises, and each crosses into ``tck`` through its own synchronizer, so for one ``tck`` cycle at the end of a march a capture can read both at 0 (``bist_status_reconvergence`` in ``signoff/pending``).
 
 Sequence in the core
 ~~~~~~~~~~~~~~~~~~~~
 
 The table counts ``clk`` edges after the request rises, in the RTL run of bist-sequence-1 with idle traffic ports.
+That run used the RTL of commit ``b70c3bd``, before the slices' descriptor port registers and the pipelined crossbar match.
+The BIST control and the march engines have not changed since, but the figures have not been read again on the current RTL.
 
 ==============================================  ===========  ==============================
 Event                                           ``clk``      Cause of the delay
@@ -239,7 +246,7 @@ Results and side effects
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A good part reads ``done`` 1, ``busy`` 0 and all 48 fail bits 0 in step 8.
-A macro with a fault reads its own fail bit at 1. With an address bit of every SecY map held at 0 (``+fakeram7_256x32_addr_stuck0=3``), the netlist run reads bits 2, 8, 14 and so on up to 44, one in each slice (netsim-bringup).
+A macro with a fault reads its own fail bit at 1. With an address bit of every SecY map held at 0 (``+fakeram7_256x32_addr_stuck0=3``), ``sim-bist-top`` on the synthesized netlists reads bits 2, 8, 14 and so on up to 44, one in each slice (netsim-bringup).
 The fail bits read 0 from the start of a run until its ``done``, then keep their value until the next run or a core reset.
 
 A march leaves every SRAM at the background of a core reset: the SecY map and secure channel entries invalid, every PN exhausted and the reorder-buffer words at 0.
@@ -247,6 +254,7 @@ The tables must be written again before traffic.
 
 A withdrawal of the request, a ``trst_n`` or a Test-Logic-Reset before ``bist_run`` cancels the run and leaves the tables as they were.
 Once the march has started it runs to its end, the inputs open after it without ``done``, and the tables are cleared.
+``busy`` falls at the first ``clk`` edge after the withdrawal reaches the core, so it reads 0 while the slices finish such a march with their inputs still closed.
 A core reset stops BIST at once, clears the tables as after any reset, and clears ``done``, ``busy`` and the fail bits.
 A request that is high when the core leaves reset is taken as already seen, so BIST starts again only after the request is withdrawn and raised.
 
