@@ -52,3 +52,4 @@ top-cts-4,macsec_top,cts,-221.9,-15741,-140.4,0,,,
 top-cts-6,macsec_top,route,-329.9,-582.4,-195.8,0,,122507,
 slice-route-4,macsec_slice,route,22.8,,,0,227,,
 coverage-1,both,coverage,,,,,,,
+top-cts-7,macsec_top,cts,0.0,0,-3.5,0,,,

@@ -26,6 +26,15 @@ foreach pattern $dont_use {
 
 set root [$block findNet clk]
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
 # The builder puts the clock gates, the slices and the TAP's clock multiplexer on one tree and
 # balances it against the registers' tree with delay buffers. The multiplexer's gate took every
 # register to about 900 ps that way, so it is taken off clk while the tree is built. The slices'
@@ -48,6 +57,76 @@ foreach iterm [concat $slice_pins $gate_pins] {
     $iterm disconnect
 }
 
+# The TAP's clock multiplexer, the gates from clk and tck to the TAP's tree, stands at the middle
+# of the TAP's registers, and its clk input is taken from the registers' tree nearby once that
+# is built. The placer had put its clk gate at the port and its tck gate 200 um away, and the
+# wire between them reached the TAP at 403 ps with 173 ps of slew (top-cts-6), where the long-wire
+# repair after the tree had put three buffers on the tck port's net.
+proc is_clock_gate {inst} {
+    set master [$inst getMaster]
+    return [expr {![$master isBlock] && ![$master isSequential] && ![regexp {^(BUF|ICG|DLL)} [$master getName]]}]
+}
+set tap_gates {}
+set pending [lmap iterm $gate_pins {$iterm getInst}]
+foreach iterm [[$block findNet tck] getITerms] {
+    if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+        lappend pending [$iterm getInst]
+    }
+}
+while {[llength $pending]} {
+    set pending [lassign $pending inst]
+    if {[lsearch -exact $tap_gates $inst] >= 0} continue
+    lappend tap_gates $inst
+    foreach output [$inst getITerms] {
+        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal] && [is_clock_gate [$iterm getInst]]} {
+                lappend pending [$iterm getInst]
+            }
+        }
+    }
+}
+set tap_register_pins [all_registers -clock tck -clock_pins]
+set xs {}
+set ys {}
+foreach pin $tap_register_pins {
+    lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+}
+if {![llength $tap_gates] || ![llength $xs]} {
+    error "no TAP clock multiplexer found ([llength $tap_gates] gates, [llength $xs] registers on tck)"
+}
+set tap_x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+set tap_y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+# the builder would move the gate that drives the TAP's tree to the middle of its sinks, which
+# lie along the spine (x = 204 um in top-cts-6), so the gates stay firm while the tree is built
+foreach inst $tap_gates {
+    $inst setLocation $tap_x $tap_y
+    $inst setPlacementStatus FIRM
+}
+puts [format "TAP clock multiplexer: %d gates at %.1f %.1f um" [llength $tap_gates] \
+    [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]]
+
+# The select inputs come from test_mode over the 170 um from the west edge, and an inverter
+# there gave the multiplexer's AOI 532 ps of input slew and its clock output 103 ps. Each select
+# input gets a buffer beside the gate.
+set select_buffers 0
+foreach inst $tap_gates {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[lsearch -exact $gate_pins $iterm] >= 0} continue
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq "NULL" || [lsearch -exact $tap_gates [$driver getInst]] >= 0} continue
+        if {[$iterm getNet] eq [$block findNet tck]} continue
+        insert_buffer -buffer_cell $cts_select_buffer -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+            -location [list [ord::dbu_to_microns $tap_x] [ord::dbu_to_microns $tap_y]] \
+            -buffer_name tap_select_$select_buffers -net_name tap_select_net_$select_buffers
+        incr select_buffers
+    }
+}
+puts "TAP clock multiplexer: $select_buffers select buffers"
+
 # The lockup latch in front of each slice's scan_in moves onto the slices' tree, at the clock of
 # the slice that it feeds. Its output then has half a period at the slice's pin arrival, where the
 # top's registers, balanced to the slices' insertion, would leave it that much less.
@@ -69,6 +148,9 @@ foreach inst [$block getInsts] {
 # and its clusters broke the clock slew limit. A gate's long output wire is buffered after.
 clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load \
     -sink_clustering_enable -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+foreach inst $tap_gates {
+    $inst setPlacementStatus PLACED
+}
 repair_clock_nets -max_wire_length $cts_max_wire_length
 
 # The builder delays the TAP's falling-edge registers by some 20 buffers to meet the gated
@@ -89,11 +171,6 @@ foreach inst [$block getInsts] {
 }
 puts "delay buffers taken off the TAP's tree: $bypassed"
 
-# The TAP's multiplexer goes back on the port's net, where the clock is earliest, because its
-# gates delay the TAP's registers by as much as a branch of the tree.
-foreach iterm $gate_pins {
-    $iterm connect $root
-}
 
 proc clock_buffer {name x y input {master ""}} {
     global block cts_root_buffer
@@ -168,13 +245,41 @@ foreach iterm [$branch getITerms] {
 lassign $branch_point branch_x branch_y
 puts [format "slice tree from %s at %.1f %.1f, %d registers below it" [$branch getName] $branch_x $branch_y [sequential_sinks $branch]]
 
-proc driver_of {net} {
+# Nets of the registers' tree that a branch may be taken from: buffer outputs reached from the
+# port through buffers only, apart from the slices' own tree.
+proc tree_taps {net} {
+    set taps {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [regexp {^(slice|tap)_clock_} [$inst getName]]} continue
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        lappend taps $output {*}[tree_taps $output]
     }
-    return NULL
+    return $taps
+}
+
+proc distance_to {inst x y} {
+    lassign [$inst getLocation] ix iy
+    return [ord::dbu_to_microns [expr {abs($ix - $x) + abs($iy - $y)}]]
+}
+
+# The multiplexer's clk input goes on the nearest net of the tree until the TAP is balanced at
+# the end.
+set nearest ""
+foreach net [tree_taps $root] {
+    set distance [distance_to [[driver_of $net] getInst] $tap_x $tap_y]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+    }
+}
+if {$nearest eq ""} {
+    error "the clock port's net drives no buffer of the tree"
+}
+foreach iterm $gate_pins {
+    $iterm connect $nearest
 }
 
 proc repeaters {prefix net x0 y0 x1 y1} {
@@ -248,7 +353,13 @@ proc clock_nets_over {limit} {
     foreach net [sta::find_all_clk_nets] {
         set driver [driver_of $net]
         if {$driver ne "NULL" && [[[$driver getInst] getMaster] isBlock]} continue
+        # a buffer whose own input is slow waits for the net before it
+        if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]
+            && [get_property [get_pins [[$driver getInst] getName]/A] slew_max] > $limit} continue
         if {$driver ne "NULL" && [string match slice_clock_* [[$driver getInst] getName]] && ![string match slice_clock_latch_* [[$driver getInst] getName]]} continue
+        # the net where the slices' tree branches off keeps the slices' head as a load of its own,
+        # or the balancing below would delay both sides at once
+        if {[lsearch -exact [lmap iterm [$net getITerms] {[$iterm getInst] getName}] slice_clock_head] >= 0} continue
         set worst 0
         foreach iterm [$net getITerms] {
             if {![$iterm isInputSignal]} continue
@@ -283,7 +394,7 @@ proc larger_buffer {inst} {
 }
 
 proc split_clock_nets {limit parasitics} {
-    global splits upsized
+    global splits upsized cts_split_distance
     for {set pass 0} {$pass < 6} {incr pass} {
         set nets [clock_nets_over $limit]
         if {![llength $nets]} break
@@ -312,10 +423,19 @@ proc split_clock_nets {limit parasitics} {
             } else {
                 set source [centre [$driver getInst]]
             }
-            # A gate's slow output that feeds one split buffer comes from the gate or its input,
-            # and another split there only lengthens the branch (14 buffers in a row behind the
-            # TAP's clock multiplexer in top-cts-6), so such a net is left as it is.
-            if {[llength $loads] == 1 && [string match clock_split_* [[[lindex $loads 0 0] getInst] getName]]} continue
+            # A buffer or port that drives one load over a long wire gets its buffer half way.
+            # Over a short wire the slow slew comes from the driver's input, and a buffer there
+            # only lengthens the branch (top-cts-6 had 14 split buffers in a row behind the TAP's
+            # clock multiplexer, and then 4 at one spot in front of one of its flops).
+            set buffered [expr {$driver eq "NULL" || [string match BUF* [[[$driver getInst] getMaster] getName]]}]
+            if {[llength $loads] == 1 && $buffered} {
+                lassign [lindex $loads 0] load load_x load_y
+                lassign $source source_x source_y
+                if {hypot($load_x - $source_x, $load_y - $source_y) < $cts_split_distance} continue
+                set source [list [expr {($source_x + $load_x) / 2}] [expr {($source_y + $load_y) / 2}]]
+            } elseif {[llength $loads] == 1 && [string match clock_split_* [[[lindex $loads 0 0] getInst] getName]]} {
+                continue
+            }
             if {[llength $loads] == 1 || $driver eq "NULL" || ![regexp {^(BUF|ICG)} [[[$driver getInst] getMaster] getName]]} {
                 set split [clock_buffer clock_split_$splits {*}$source $net]
                 foreach load $loads {
@@ -525,6 +645,103 @@ while {abs([set offset [balance_offset]]) > $cts_slice_tolerance} {
 }
 puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers, %d delay buffers" \
     [slice_offset slow] [slice_offset fast] $delays]
+
+# The TAP's registers on clk (its rising-edge ones) must meet the mean of the top's own, since
+# capture mode clocks them at speed with the core. The multiplexer's clk input moves to the net
+# of the registers' tree, within reach of the multiplexer, whose arrival gives that mean; delay
+# buffers in front of the input make up what is left when the TAP is still early. The TAP's
+# falling-edge registers follow half a period later.
+proc clk_arrival {pin corner} {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $times clk $corner]} {
+        return ""
+    }
+    return [expr {[dict get $times clk $corner] * 1e12}]
+}
+# the top's own registers: those on clk that tck does not reach through the multiplexer
+proc core_register_times {corner} {
+    global tap_register_pins
+    set tap [lmap pin $tap_register_pins {get_full_name $pin}]
+    set times {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        if {![regexp {^(DFF|SDF)} [get_property [$pin instance] ref_name]]} continue
+        if {[lsearch -exact $tap [get_full_name $pin]] >= 0} continue
+        if {[set time [clk_arrival $pin $corner]] ne ""} {
+            lappend times $time
+        }
+    }
+    return $times
+}
+proc tap_register_mean {corner} {
+    global tap_register_pins
+    set times {}
+    foreach pin $tap_register_pins {
+        if {![string match DLL* [get_property [$pin instance] ref_name]] && [set time [clk_arrival $pin $corner]] ne ""} {
+            lappend times $time
+        }
+    }
+    if {![llength $times]} {
+        error "no TAP register sees a rising clk edge"
+    }
+    return [mean $times]
+}
+proc tap_offset {} {
+    sta::worst_slack_cmd max
+    return [expr {[tap_register_mean slow] - [mean [core_register_times slow]]}]
+}
+set tap_pin [lindex $gate_pins 0]
+set tap_mux_pin [get_pins [[$tap_pin getInst] getName]/[[$tap_pin getMTerm] getName]]
+set tap_head ""
+for {set pass 0} {$pass < 4} {incr pass} {
+    set offset [tap_offset]
+    puts [format "TAP registers %.1f ps off the top's at slow, multiplexer behind %s" $offset \
+        [expr {$tap_head eq "" ? [[$tap_pin getNet] getName] : [[[$tap_head findITerm A] getNet] getName]}]]
+    if {abs($offset) <= $cts_tap_tolerance} break
+    # the arrival wanted at the branch point, less what the head buffer and its wire add
+    set target [expr {[clk_arrival $tap_mux_pin slow] - $offset}]
+    set current [$tap_pin getNet]
+    if {$tap_head ne ""} {
+        set current [[$tap_head findITerm A] getNet]
+        set target [expr {$target - ([clk_arrival $tap_mux_pin slow] - [clk_arrival [get_pins tap_clock_head/A] slow])}]
+    }
+    set best ""
+    foreach net [tree_taps $root] {
+        set driver [driver_of $net]
+        if {[distance_to [$driver getInst] $tap_x $tap_y] > $cts_tap_reach} continue
+        set output [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        if {[set time [clk_arrival $output slow]] eq ""} continue
+        set error [expr {abs($time - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best $net
+            set best_error $error
+        }
+    }
+    if {$best eq "" || $best eq $current} break
+    # A head buffer at the branch point carries the clock to the multiplexer, so that the tree's
+    # net only gets a short stub.
+    lassign [centre [[driver_of $best] getInst]] head_x head_y
+    if {$tap_head eq ""} {
+        set head_net [clock_buffer tap_clock_head $head_x $head_y $best]
+        set tap_head [$block findInst tap_clock_head]
+        foreach iterm $gate_pins {
+            $iterm disconnect
+            $iterm connect $head_net
+        }
+    } else {
+        [$tap_head findITerm A] disconnect
+        [$tap_head findITerm A] connect $best
+        $tap_head setLocation [ord::microns_to_dbu $head_x] [ord::microns_to_dbu $head_y]
+    }
+    estimate_parasitics -placement
+}
+set tap_delays 0
+if {[set offset [tap_offset]] < -$cts_tap_tolerance} {
+    set tap_delays [expr {int(round(-$offset / $cts_balance_buffer_delay))}]
+    insert_delays $cts_balance_buffer $tap_mux_pin $tap_delays [centre [$tap_pin getInst]]
+    estimate_parasitics -placement
+}
+split_clock_nets $cts_clock_slew_limit placement
+puts [format "TAP registers %.1f ps off the top's at slow after %d delay buffers" [tap_offset] $tap_delays]
 
 global_connect
 detailed_placement

@@ -132,6 +132,13 @@ set cts_skew_target 50
 set cts_balance_buffer BUFx2_ASAP7_75t_L
 set cts_balance_leaf_buffer BUFx8_ASAP7_75t_L
 set cts_balance_buffer_delay 18
+# a clock net with one load whose wire is at least this long (um) gets its slew buffer half way
+set cts_split_distance 20
+# the TAP's rising-edge registers on clk within this of the top's mean (ps), with the
+# multiplexer's clk input taken from the tree within this reach of it (um, rectilinear)
+set cts_tap_tolerance 15
+set cts_tap_reach 80
+set cts_select_buffer BUFx4_ASAP7_75t_L
 
 # The tree checks its slew on a trial global route, so the route stage's layers are set here,
 # where the tree stage's stamp sees them.
