@@ -1,5 +1,9 @@
 set design macsec_slice
 set build_dir build/macsec_slice
+# a trial of a stage writes to a scratch folder of its own and reads the stage before from there
+if {[info exists ::env(FLOW_SLICE_BUILD)]} {
+    set build_dir $::env(FLOW_SLICE_BUILD)
+}
 
 set vts {L R SL}
 set dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7* *xp*_ASAP7*}
