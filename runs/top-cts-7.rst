@@ -73,4 +73,23 @@ setup slow / hold fast
 =============================================  ====================  ====================
 
 The TAP's mean on ``clk`` now meets the top's, but its registers still spread from about 400 to 770 ps, since the data-register bits that capture the slices' BIST status are placed along the spine, 180 um from the TAP's gates.
-The route stage's global route and repair, and its detailed routing, run on this tree in the main build at 4 threads beside the slice's detailed routing.
+Route stage on the new tree
+---------------------------
+
+The main build's route stage ran on this tree (``make -o build/macsec_top/stamps/slice -o build/macsec_slice/cts.odb ROUTE_THREADS=4 build/macsec_top/route.odb``), because the slice views written again from the slice's rebuilt tree differ from those that placed the top by 0.05 ps in 16 arcs and would have sent the top back to its floorplan.
+Detailed routing ran at 4 threads, not the pinned 8, beside the slice's detailed routing.
+
+.. code-block:: text
+
+   corner   setup WNS   setup TNS    hold WNS    hold TNS (ps)      global route, before repair
+   slow          -3.0        -8.9       -11.7       -21.0
+   fast           0.0         0.0        -5.6       -16.6
+   corner   setup WNS   setup TNS    hold WNS    hold TNS (ps)      after repair
+   slow           0.0         0.0        10.1         0.0
+   fast           0.0         0.0       -15.3       -58.9
+   repair: 52 buffers for slew and capacitance, 40 for setup, 313 for hold
+   hold left at fast: 8 endpoints, the slices' dout_credit pins (-10.2 ps at the repair's last pass)
+
+Every setup path now closes at global route, and what is left is the ``dout_credit`` window, which the hold repair can no longer open without taking setup below zero.
+Its size rests on the slices' offset at the two corners (-2.2 ps at slow, +25.8 ps at fast here), and that offset in turn on the routed growth of the slice's insertion that the tree-stage views carry as an estimate (92.1 ps at slow, 73.4 ps at fast, from the first pass), so it is judged again on the routed slice's views.
+Detailed routing was stopped in its first iteration (6,056 violations at half of it, 16 minutes), because with the slice's routing (18.8 GB) and the top's (14.3 GB) the machine had 13 GB left, and a trial for the slice's routing time needed it (slice-route-5).
