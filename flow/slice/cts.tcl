@@ -41,7 +41,11 @@ foreach iterm $memory_pins {
     $iterm disconnect
 }
 
-clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load
+# No non-default rule: the builder gave the root of every gated branch double spacing, 258 nets
+# across the reorder buffer's register array, where most of the router's violations lay. Without
+# them the first iteration of detailed routing left 13,673 violations in 54 CPU minutes, against
+# 21,888 in 230 (slice-route-5).
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -repair_clock_nets -dont_use_dummy_load -apply_ndr none
 
 # Each memory gets a buffer of the leaf's size, hung the set number of buffers above its
 # nearest ungated register. Its own pins load that buffer more than a leaf's registers do,
