@@ -53,3 +53,4 @@ top-cts-6,macsec_top,route,-329.9,-582.4,-195.8,0,,122507,
 slice-route-4,macsec_slice,route,22.8,,,0,227,,
 coverage-1,both,coverage,,,,,,,
 top-cts-7,macsec_top,cts,0.0,0,-3.5,0,,,
+slice-route-5,macsec_slice,route,40.5,,,0,1601,,
