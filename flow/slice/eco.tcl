@@ -212,6 +212,10 @@ foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\
 foreach entry $strayed {
     set net [lindex $entry 0]
     set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    # the clock port's own net has no driving cell, so one of its loads is connected again
+    if {$driver eq ""} {
+        set driver [lindex [$net getITerms] 0]
+    }
     $driver disconnect
     $driver connect $net
 }
