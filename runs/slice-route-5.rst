@@ -60,3 +60,33 @@ Fix
 
 The slice's tree is built with ``-apply_ndr none`` (commit ``f87bf60``), and the slice was started again from its tree stage with that flow.
 The clock nets lose their double spacing, so their coupling and slew are judged again at extraction and sign-off.
+
+Restart with the fix
+--------------------
+
+From the tree stage of commit ``f87bf60`` (``make slice-final``), detailed routing at the pinned 8 threads.
+The tree's figures are those of slice-cts-2 (36.3 ps of skew at slow).
+Global route took 26 seconds without extra iterations (13.8 minutes in the first run), and the route stage's repair started from -49.5 ps of setup instead of -292.4 ps.
+
+.. code-block:: text
+
+   global route: 0 overflow, 330.7 mm
+   before repair: setup -49.5 ps (slow), hold -3.6 ps (fast)
+   setup repair: 286 endpoints, 106 buffers, 239 cells resized, WNS +34.1 ps (margin 45 ps)
+   hold repair: 134 buffers
+   detailed route: 0 violations, 275.0 mm of wire, 354,017 vias, no antenna violation
+
+=========  ==========  ==========  ==========
+Iteration  violations  time        CPU time
+=========  ==========  ==========  ==========
+0          13,651      4:40        33:59
+1          3,018       4:16        30:57
+2          2,498       3:25        24:41
+3          72          1:42        11:36
+4          2           0:11        0:32
+5, 6       1, 1        0:02        0:02
+7          0           0:18        2:02
+=========  ==========  ==========  ==========
+
+Detailed routing took 14.6 minutes in all (1 h 44 min of CPU), against 3 h 57 min for the second pass's slice (slice-route-3) and more than 5 h 20 min in slice-route-4.
+The ECO stage that followed stopped on the clock port's net, which it had marked to be routed again for slew but which has no driving cell to reconnect. It now reconnects one of the net's loads in that case, and the chain was started again from the ECO.
