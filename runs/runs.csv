@@ -54,3 +54,4 @@ slice-route-4,macsec_slice,route,22.8,,,0,227,,
 coverage-1,both,coverage,,,,,,,
 top-cts-7,macsec_top,cts,0.0,0,-3.5,0,,,
 slice-route-5,macsec_slice,route,40.5,,,0,1601,,
+top-cts-8,macsec_top,route,0.0,0,-9.1,0,,,

@@ -15,10 +15,11 @@ set slice_source build/macsec_slice/cts.odb
 set slice_spef ""
 set slice_constraints constraints/macsec_slice_func.sdc
 set slice_views_dir build/macsec_top/slice
-# The routed slice's mean insertion exceeds that of its tree by this much (ps), measured from
-# the first pass's two sets of views of the same slice (slow 266.8 against 174.8 ps). The views
-# written from the tree carry it, so that the top balances to the routed slice.
-set slice_tree_growth {slow 92.1 typical 80.5 fast 73.4}
+# The routed slice's mean insertion exceeds that of its tree by this much (ps), measured from the
+# third pass's two sets of views of the same slice (slow 246.0 against 173.8 ps, slice-signoff-4).
+# The views written from the tree carry it, so that the top balances to the routed slice. The
+# first pass's figures (92.1, 80.5, 73.4) left the top balanced 19 ps late.
+set slice_tree_growth {slow 72.2 typical 59.9 fast 54.7}
 
 # synthesis
 set synth_period 888.889
