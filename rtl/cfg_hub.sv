@@ -163,9 +163,17 @@ module cfg_hub
     end
   end
 
-  // a broadcast's registers are not reloaded before it has left
+  // a broadcast's registers are not reloaded before it has left, checked once reset has been
+  // applied, since before it the registers hold whatever they powered up with
+  logic checking = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      checking <= 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checking) begin
       assert (!(beat_last && announce != '0))
         else $error("cfg_hub: a write's last beat arrived while the previous broadcast was pending");
     end
