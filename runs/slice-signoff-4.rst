@@ -36,6 +36,8 @@ bench          pass, 1,000 per 1,000 without contention, 933 contended, latency 
 
 Figures of the run: power 49.056 mW, cell area 4,612.9 um2, wire 275.0 mm, 63,644 timed endpoints.
 
+The routed layout picture is ``runs/macsec_slice_final.png`` (``make slice-final-picture`` on this run's final database).
+
 Netlist simulations on the final netlist, run beside it: ``sim-shift-slice`` passes with 8 chains of 919 to 920 flops (1,016 cycles at 10 ns), and ``sim-bist-slice`` finds fail bits 000000 and done after 5,383 edges.
 
 Follow-up
