@@ -56,3 +56,4 @@ top-cts-7,macsec_top,cts,0.0,0,-3.5,0,,,
 slice-route-5,macsec_slice,route,40.5,,,0,1601,,
 top-cts-8,macsec_top,route,0.0,0,-9.1,0,,,
 slice-signoff-4,macsec_slice,signoff,18.1,0,2.5,0,0,4612.9,20382
+slice-signoff-5,macsec_slice,signoff,18.1,0,2.5,0,0,4612.9,20382

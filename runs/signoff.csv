@@ -1,23 +1,23 @@
 name,figure,value
 macsec_slice,bench_config_write_lost_cycles,1
-macsec_slice,bench_config_write_source_lost_cycles,14
-macsec_slice,bench_contended_permille,926
+macsec_slice,bench_config_write_source_lost_cycles,16
+macsec_slice,bench_contended_permille,933
 macsec_slice,bench_fixed_bank_permille,1000
-macsec_slice,bench_latency_cycles,13
+macsec_slice,bench_latency_cycles,14
 macsec_slice,bench_shared_sa_permille,1000
 macsec_slice,bench_throughput_permille,1000
-macsec_slice,cell_area_um2,5165.24
+macsec_slice,cell_area_um2,4612.91
 macsec_slice,core_area_um2,14371.2
 macsec_slice,die_area_um2,14631.3
 macsec_slice,excepted_endpoints,0
 macsec_slice,exceptions,8
-macsec_slice,hold_slack_ns,0.010945
+macsec_slice,hold_slack_ns,0.002482
 macsec_slice,period_ns,0.888889
-macsec_slice,power_mw,48.107
-macsec_slice,setup_slack_ns,-0.021855
-macsec_slice,synth_cells,19940
-macsec_slice,timed_endpoints,62340
-macsec_slice,wire_length_um,294988
+macsec_slice,power_mw,49.0561
+macsec_slice,setup_slack_ns,0.0181
+macsec_slice,synth_cells,20382
+macsec_slice,timed_endpoints,63644
+macsec_slice,wire_length_um,275016
 macsec_top,bench_config_write_lost_cycles,1
 macsec_top,bench_config_write_source_lost_cycles,14
 macsec_top,bench_contended_permille,926
