@@ -46,3 +46,22 @@ The rule was taken off the 557 nets of the tree of top-cts-7 that carried it, an
 
 The first iteration is shorter and leaves fewer violations at each step, but less markedly than in the slice, whose register array carried most of the rule's nets.
 The top keeps its rule for now, and its detailed routing has not been run to the end on any third-pass tree.
+
+Main build
+----------
+
+A plain ``make -o build/macsec_slice/cts.odb build/macsec_top/route.odb`` at commit ``f370118`` rebuilt the top in the main build from its synthesis (which reran for the assertion change in ``cfg_hub``), with the committed flow of this record.
+At the tree the slices sit -7.7 ps (slow) and +15.8 ps (fast) off the top's registers.
+The route stage's global route and repair gave:
+
+.. code-block:: text
+
+   corner   setup WNS   setup TNS    hold WNS    hold TNS (ps)      global route, before repair
+   slow         -30.9      -314.0        -6.7       -10.6
+   fast          72.4         0.0       -12.5      -129.1
+   corner   setup WNS   setup TNS    hold WNS    hold TNS (ps)      after repair (30 buffers for setup, 299 for hold)
+   slow         -21.8      -120.5        11.0         0.0
+   fast          67.1         0.0         0.3         0.0
+
+Hold closes here, ``dout_credit`` included, while setup is 21.8 ps short at slow after the stage's final placement and incremental global route (the repair itself ended at its margin with no endpoint below zero, worst before it ``u_xbar.u_match.accept_mask[62]``).
+The endpoints of that miss were not read, and the stage's detailed routing was still running when the session ended, so it has no result.
