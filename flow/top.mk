@@ -90,10 +90,11 @@ runs/macsec_top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 # back end after placement
 TOP_SLICE_FINAL_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP)/slice_final/macsec_slice_$(corner).lib)
 
-.PHONY: top-scan top-cts top-route top-final top-slice-final top-gds top-final-picture
+.PHONY: top-scan top-cts top-route-global top-route top-final top-slice-final top-gds top-final-picture
 
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
+top-route-global: $(TOP)/route_global.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb $(TOP)/reports/final_timing.rpt
 top-slice-final: $(TOP_SLICE_FINAL_VIEWS)
@@ -118,12 +119,18 @@ $(TOP)/cts.odb: $(TOP)/stamps/cts
 $(TOP)/stamps/cts: $(TOP)/scan.odb flow/top/cts.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
 	$(stamp) --settings flow/top/settings.tcl:cts
 
-# The top routes at THREADS, not ROUTE_THREADS, because the slice's detailed routing may hold
-# that many cores at the same time.
-$(TOP)/route.odb: $(TOP)/stamps/route
-	$(OPENROAD) -log $(TOP)/logs/route.log flow/top/route.tcl
+# Global route and its repair at THREADS, saved with the routing guides, and detailed routing
+# at the pinned ROUTE_THREADS, so that the router restarts alone when only it is to be repeated.
+$(TOP)/route_global.odb: $(TOP)/stamps/route_global
+	$(OPENROAD) -log $(TOP)/logs/route_global.log flow/top/route_global.tcl
 
-$(TOP)/stamps/route: $(TOP)/cts.odb flow/top/route.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+$(TOP)/stamps/route_global: $(TOP)/cts.odb flow/top/route_global.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) FORCE
+	$(stamp) --settings flow/top/settings.tcl:route
+
+$(TOP)/route.odb: $(TOP)/stamps/route
+	$(OPENROAD_ROUTE) -log $(TOP)/logs/route.log flow/top/route.tcl
+
+$(TOP)/stamps/route: $(TOP)/route_global.odb flow/top/route.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:route
 
 $(TOP)/final.odb: $(TOP)/stamps/final
