@@ -99,18 +99,9 @@ $(SLICE)/stamps/route: $(SLICE)/cts.odb flow/slice/route.tcl flow/slice/reports.
 
 # timing repair on the routed slice from its extracted parasitics
 $(SLICE)/eco.odb: $(SLICE)/stamps/eco
-	FLOW_EXTRACT_STAGE=route $(OPENROAD) -log $(SLICE)/logs/extract_route.log flow/slice/extract.tcl
-	$(OPENROAD_ROUTE) -log $(SLICE)/logs/eco.log flow/slice/eco.tcl
-	rm -f $(SLICE)/eco_access.txt
-	for attempt in 1 2 3 4 5 6; do \
-	  if $(OPENROAD_ROUTE) -log $(SLICE)/logs/eco_route_$$attempt.log flow/slice/eco_route.tcl \
-	    > $(SLICE)/logs/eco_route_$$attempt.out 2>&1; then exit 0; fi; \
-	  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\)\/[^/ ]* does not have access point.*/\1/p' $(SLICE)/logs/eco_route_$$attempt.out); \
-	  if [ -z "$$pins" ]; then exit 1; fi; \
-	  echo "$$pins" >> $(SLICE)/eco_access.txt; \
-	done; exit 1
+	$(call eco_recipe,slice,$(SLICE))
 
-$(SLICE)/stamps/eco: $(SLICE)/route.odb flow/slice/extract.tcl flow/slice/eco.tcl flow/slice/eco_route.tcl flow/slice/unroute.tcl flow/common/names.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+$(SLICE)/stamps/eco: $(SLICE)/route.odb $(ECO_SCRIPTS) flow/slice/eco.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl:eco
 
 $(SLICE)/final.odb: $(SLICE)/stamps/final

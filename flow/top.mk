@@ -90,12 +90,13 @@ runs/macsec_top_place.png: $(TOP)/place.odb flow/top/picture.tcl
 # back end after placement
 TOP_SLICE_FINAL_VIEWS := $(foreach corner,$(TOP_CORNERS),$(TOP)/slice_final/macsec_slice_$(corner).lib)
 
-.PHONY: top-scan top-cts top-route-global top-route top-final top-slice-final top-gds top-final-picture
+.PHONY: top-scan top-cts top-route-global top-route top-eco top-final top-slice-final top-gds top-final-picture
 
 top-scan: $(TOP)/scan.odb
 top-cts: $(TOP)/cts.odb
 top-route-global: $(TOP)/route_global.odb
 top-route: $(TOP)/route.odb
+top-eco: $(TOP)/eco.odb
 top-final: $(TOP)/final.odb $(TOP)/reports/final_timing.rpt
 top-slice-final: $(TOP_SLICE_FINAL_VIEWS)
 top-gds: $(TOP)/final.gds
@@ -133,10 +134,18 @@ $(TOP)/route.odb: $(TOP)/stamps/route
 $(TOP)/stamps/route: $(TOP)/route_global.odb flow/top/route.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:route
 
+# timing repair on the routed top from its extracted parasitics, on the routed slice's views
+$(TOP)/eco.odb: $(TOP)/stamps/eco
+	$(call eco_recipe,top,$(TOP))
+
+$(TOP)/stamps/eco: $(TOP)/route.odb $(ECO_SCRIPTS) flow/top/eco.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) \
+  $(TOP_SLICE_FINAL_VIEWS) FORCE
+	$(stamp) --settings flow/top/settings.tcl:eco
+
 $(TOP)/final.odb: $(TOP)/stamps/final
 	$(OPENROAD) -log $(TOP)/logs/final.log flow/top/final.tcl
 
-$(TOP)/stamps/final: $(TOP)/route.odb flow/top/final.tcl flow/common/names.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
+$(TOP)/stamps/final: $(TOP)/eco.odb flow/top/final.tcl flow/common/names.tcl flow/common/asap7.tcl flow/common/openroad.tcl FORCE
 	$(stamp) --settings flow/top/settings.tcl:route
 
 # The routed slice as the final timing sees it, one corner a session. Its outline and pins are

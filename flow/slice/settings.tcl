@@ -108,19 +108,9 @@ set route_setup_margin 45
 set route_hold_margin 10
 set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
-set eco_slew_limit 260
-set eco_drive_passes 3
-set eco_drive_steps {p33 p5 p67 1 2 3 4 5 6 8 10 12 13 14 16 20 24}
-# their slow and fast views differ in arcs, and the timer crashes after such a swap
-set eco_setup_keep {HA* XNOR2* XOR2*}
-set eco_setup_margin 15
+# sign-off's slew limit is 320 ps at the slow corner, and drivers over 260 ps go one step up
+source flow/common/eco_settings.tcl
 set eco_hold_margin 5
-set eco_hold_buffer BUFx2_ASAP7_75t_R
-set eco_hold_buffer_delay 11
-set eco_hold_buffer_delay_slow 25
-set eco_clock_slew_limit 60
-set eco_route_iterations 8
-set eco_reroute_halo 0.0
 
 # fill of every flavour, because the placer fills beside each cell with its own implant
 set final_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

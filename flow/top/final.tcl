@@ -3,7 +3,7 @@ source flow/common/openroad.tcl
 source flow/top/settings.tcl
 source flow/common/names.tcl
 
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 
 # Every gap in the rows is filled with the fill of every flavour, because the placer fills beside
 # each cell with its own implant. The list stays here, since any change to the settings file

@@ -163,3 +163,9 @@ set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set final_slice_source build/macsec_slice/final.odb
 set final_slice_spef build/macsec_slice/final.spef
 set final_slice_views_dir build/macsec_top/slice_final
+
+# timing ECO on the routed top, from its extracted parasitics and the routed slice's views
+# Sign-off's slew limit is 320 ps at the slow corner, and drivers over 260 ps go one step up.
+source flow/common/eco_settings.tcl
+# flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone
+set eco_hold_margin 6

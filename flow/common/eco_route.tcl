@@ -1,7 +1,8 @@
 source flow/common/asap7.tcl
 source flow/common/openroad.tcl
-source flow/slice/settings.tcl
-source flow/slice/unroute.tcl
+# the level (slice or top) names its settings, which set build_dir
+source flow/$::env(FLOW_LEVEL)/settings.tcl
+source flow/common/unroute.tcl
 
 read_db $build_dir/eco_edit.odb
 set block [ord::get_db_block]

@@ -1,6 +1,7 @@
 source flow/common/asap7.tcl
 source flow/common/openroad.tcl
-source flow/slice/settings.tcl
+# the level (slice or top) names its settings, which set build_dir
+source flow/$::env(FLOW_LEVEL)/settings.tcl
 source flow/common/names.tcl
 
 # Extraction drops the router's patches from the database, so it runs in a session of its

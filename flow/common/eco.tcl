@@ -1,0 +1,299 @@
+# Timing ECO steps on a routed database, shared by the slice's and the top's ECO stages. Each
+# works on the loaded design with the timer set up on extracted parasitics, and the caller keeps
+# the incremental global route open around them.
+
+# Drive strength one step up from the given master among the allowed ones, or "" at the top of
+# the steps. Scan flops are barred only from synthesis and may be sized here.
+proc eco_stronger_master {master steps dont_use} {
+    if {![regexp {^(.*)x(p?[0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $master -> base drive suffix]} {
+        return ""
+    }
+    set index [lsearch -exact $steps $drive]
+    if {$index < 0} {
+        return ""
+    }
+    foreach stronger [lrange $steps [expr {$index + 1}] end] {
+        set name ${base}x$stronger$suffix
+        if {[[ord::get_db] findMaster $name] eq "NULL"} continue
+        set barred 0
+        foreach pattern $dont_use {
+            if {$pattern ne "SDF*" && [string match $pattern $name]} {
+                set barred 1
+            }
+        }
+        if {!$barred} {
+            return $name
+        }
+    }
+    return ""
+}
+
+# Drivers of signal nets whose sinks see a slow edge at the slow corner go one drive strength up
+# a pass. The wires stay as extracted, so the timer's figures hold while only masters change.
+# Returns the count of steps and the nets left over the limit at the strongest drive.
+proc eco_drive_up {slew_limit passes steps dont_use} {
+    set db [ord::get_db]
+    set_max_transition $slew_limit [current_design]
+    set drive_steps 0
+    set slew_left {}
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        utl::redirectStringBegin
+        report_check_types -max_slew -violators -corner slow -digits 1
+        set report [utl::redirectStringEnd]
+        set drivers {}
+        foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    dict set drivers [$iterm getInst] [$net getName]
+                }
+            }
+        }
+        set slew_left {}
+        set changed 0
+        dict for {inst net} $drivers {
+            set stronger [eco_stronger_master [[$inst getMaster] getName] $steps $dont_use]
+            if {$stronger eq ""} {
+                lappend slew_left "$net ([[$inst getMaster] getName])"
+                continue
+            }
+            $inst swapMaster [$db findMaster $stronger]
+            incr changed
+        }
+        incr drive_steps $changed
+        sta::delays_invalid
+        if {!$changed} break
+    }
+    return [list $drive_steps $slew_left]
+}
+
+# Setup: the resizer sizes and swaps flavours. Its buffering stays off, since rebuffering stopped
+# on a routed net (RSZ-0074, slice-eco-1) and buffer removal crashed in
+# estimateSlewsAfterBufferRemoval, and cells whose slow and fast views differ in arcs are kept,
+# since the timer crashes after such a swap.
+proc eco_setup_sizing {keep_patterns margin dont_use} {
+    set kept {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $keep_patterns {
+            if {[string match $pattern [[$inst getMaster] getName]]} {
+                lappend kept [string map {\\ {}} [$inst getName]]
+                break
+            }
+        }
+    }
+    set_dont_use $dont_use
+    set_dont_touch [get_cells $kept]
+    repair_timing -setup -setup_margin $margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+        -skip_pin_swap
+    unset_dont_touch [get_cells $kept]
+}
+
+# Instances whose master changed since the dictionary of masters was taken: the count, and
+# those whose width changed.
+proc eco_changed_masters {masters_before} {
+    set db [ord::get_db]
+    set swaps 0
+    set resized {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![dict exists $masters_before $inst]} continue
+        set before [$db findMaster [dict get $masters_before $inst]]
+        set after [$inst getMaster]
+        if {$before eq $after} continue
+        incr swaps
+        if {[$before getWidth] != [$after getWidth]} {
+            lappend resized $inst
+        }
+    }
+    return [list $swaps $resized]
+}
+
+# Clock nets whose sinks see a slow edge, each with its worst slew.
+proc eco_strayed_clock_nets {slew_limit} {
+    set strayed {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > $slew_limit} {
+            lappend strayed [list $net $worst]
+        }
+    }
+    return $strayed
+}
+
+# Hold: delay buffers in front of each endpoint under the margin, as many as its miss calls for,
+# where the endpoint's setup slack at the slow corner leaves room for them. Registers on a clock
+# net in skip_clock_nets are left, since a net that is routed again clocks them earlier once its
+# edge is sharp, and buffers sized for today's late clock then cost setup (slice-eco-4).
+# With at_macro_pin, buffers in front of a macro's pin stand at the pin rather than at its centre.
+# Returns a dictionary: buffers, cells, nets (new and cut), skipped (one line each).
+proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_clock_nets {at_macro_pin 0}} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set result [dict create buffers 0 cells {} nets {} skipped {}]
+    utl::redirectStringBegin
+    report_checks -path_delay min -slack_max $margin -group_path_count 5000 -endpoint_path_count 1 \
+        -format end -digits 2
+    set report [utl::redirectStringEnd]
+    foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $report] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            dict lappend result skipped "$name (a port)"
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set clock_pin [[$iterm getInst] findITerm CLK]
+        if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL" && [dict exists $skip_clock_nets [[$clock_pin getNet] getName]]} {
+            dict lappend result skipped [format "%s (hold %.1f ps, clock net routed again)" $name $slack]
+            continue
+        }
+        set miss [expr {$margin - $slack}]
+        set count [expr {int(ceil($miss / $buffer_delay))}]
+        set setup [get_property $pin slack_max]
+        if {$setup < $count * $buffer_delay_slow} {
+            dict lappend result skipped [format "%s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
+            continue
+        }
+        set net [$iterm getNet]
+        set inst [$iterm getInst]
+        if {$at_macro_pin && [[$inst getMaster] isBlock]} {
+            set box [$iterm getBBox]
+        } else {
+            set box [$inst getBBox]
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        $iterm disconnect
+        set upstream $net
+        for {set index 0} {$index < $count} {incr index} {
+            set buffer_name eco_hold_[dict get $result buffers]
+            set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $buffer_name]
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            [$buffer findITerm A] connect $upstream
+            set upstream [odb::dbNet_create $block ${buffer_name}_net]
+            [$buffer findITerm Y] connect $upstream
+            dict lappend result cells $buffer
+            dict lappend result nets $upstream
+            dict incr result buffers
+        }
+        $iterm connect $upstream
+        dict lappend result nets $net
+    }
+    return $result
+}
+
+# A new connection marks each strayed clock net for the incremental global route. The clock
+# port's own net has no driving cell, so one of its loads is connected again.
+proc eco_mark_for_reroute {nets} {
+    foreach net $nets {
+        set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$driver eq ""} {
+            set driver [lindex [$net getITerms] 0]
+        }
+        $driver disconnect
+        $driver connect $net
+    }
+}
+
+# New and resized cells are legalized with every other cell held in place, and every net on a
+# cell that moved or changed width, and every net named, loses its wires. The caller ends the
+# incremental global route after this.
+proc eco_legalise_and_unroute {movable resized nets} {
+    set block [ord::get_db_block]
+    set free {}
+    foreach inst $movable {
+        dict set free $inst 1
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+
+    set touched $nets
+    foreach inst $resized {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend touched $net
+            }
+        }
+    }
+    foreach net [lsort -unique $touched] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
+
+# The ECO's report of what it changed and what it left.
+proc eco_write_changes {file slew_limit drive_steps slew_left swaps resized hold strayed} {
+    set channel [open $file w]
+    puts $channel "drive steps for slew over $slew_limit ps: $drive_steps"
+    puts $channel "nets left over $slew_limit ps at the strongest drive: [llength $slew_left]"
+    foreach line $slew_left {
+        puts $channel "  $line"
+    }
+    puts $channel "cells sized or swapped: $swaps, [llength $resized] of them to another width"
+    puts $channel "hold buffers: [dict get $hold buffers]"
+    puts $channel "hold endpoints left, no setup room or a clock net routed again: [llength [dict get $hold skipped]]"
+    foreach line [dict get $hold skipped] {
+        puts $channel "  $line"
+    }
+    puts $channel "clock nets routed again: [llength $strayed]"
+    foreach entry $strayed {
+        puts $channel [format "  %s, %.1f ps of slew" [[lindex $entry 0] getName] [lindex $entry 1]]
+    }
+    close $channel
+}
+
+# Legalises and unroutes what the edits touched and ends the incremental global route, or
+# leaves the routing as it is when nothing changed, and writes 1 or 0 to reroute_file for the
+# detailed routing session.
+proc eco_finish {hold resized strayed congestion_file reroute_file} {
+    set movable [concat [dict get $hold cells] $resized]
+    if {[llength $movable] || [llength $strayed]} {
+        eco_legalise_and_unroute $movable $resized [concat [dict get $hold nets] [lmap entry $strayed {lindex $entry 0}]]
+        global_connect
+        global_route -end_incremental -congestion_report_file $congestion_file
+        set reroute 1
+    } else {
+        set reroute 0
+    }
+    set channel [open $reroute_file w]
+    puts $channel $reroute
+    close $channel
+}
+
+# The extracted parasitics at both corners, the routing layers, and the incremental global
+# route opened. Returns each instance's master before the edits.
+proc eco_begin {spef signal_layers clock_layers adjustments} {
+    foreach corner {slow fast} {
+        read_spef -corner $corner $spef
+    }
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    foreach {layer adjustment} $adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set masters_before {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set masters_before $inst [[$inst getMaster] getName]
+    }
+    return $masters_before
+}

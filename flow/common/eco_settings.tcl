@@ -1,0 +1,14 @@
+# Settings of the timing ECO that the slice and the top share. Each level sets its own
+# eco_hold_margin after sourcing this file.
+set eco_slew_limit 260
+set eco_drive_passes 3
+set eco_drive_steps {p33 p5 p67 1 2 3 4 5 6 8 10 12 13 14 16 20 24}
+# their slow and fast views differ in arcs, and the timer crashes after such a swap
+set eco_setup_keep {HA* XNOR2* XOR2*}
+set eco_setup_margin 15
+set eco_hold_buffer BUFx2_ASAP7_75t_R
+set eco_hold_buffer_delay 11
+set eco_hold_buffer_delay_slow 25
+set eco_clock_slew_limit 60
+set eco_route_iterations 8
+set eco_reroute_halo 0.0

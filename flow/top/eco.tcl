@@ -1,0 +1,68 @@
+source flow/common/asap7.tcl
+source flow/common/openroad.tcl
+source flow/top/settings.tcl
+# the routed slice's own views, as the top's final timing and sign-off read it
+set slice_views_dir $final_slice_views_dir
+source flow/top/views.tcl
+source flow/slice/reports.tcl
+source flow/common/names.tcl
+source flow/common/eco.tcl
+
+read_db $build_dir/route.odb
+rename_nets_apart_from_cells
+set block [ord::get_db_block]
+
+source $platform_dir/liberty_suppressions.tcl
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [cell_libs $corner $vts] {
+        read_liberty -corner $corner $lib
+    }
+    read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
+}
+source $platform_dir/setRC.tcl
+set ::clock_tree_built 1
+read_constraints constraints/macsec_top_flow.sdc
+set masters_before [eco_begin $build_dir/route.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
+
+set reports $build_dir/reports
+write_report $reports/eco_before.rpt {
+    report_corners {slow fast}
+    report_checks -path_delay min -corner fast -group_path_count 20 -format end
+    report_checks -path_delay max -corner slow -group_path_count 20 -format end
+}
+
+# The tree's buffers and inverters keep their masters, as in the route stage's repair, since
+# the slices' balance against the top's registers rests on them.
+set clock_cells {}
+foreach net [sta::find_all_clk_nets] {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend clock_cells [string map {\\ {}} [[$iterm getInst] getName]]
+        }
+    }
+}
+lassign [eco_drive_up $eco_slew_limit $eco_drive_passes $eco_drive_steps $dont_use] drive_steps slew_left
+set_dont_touch [get_cells $clock_cells]
+eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
+unset_dont_touch [get_cells $clock_cells]
+lassign [eco_changed_masters $masters_before] swaps resized
+
+# Clock nets whose sinks see a slow edge are routed again, and their registers get no hold
+# buffers in this round.
+set strayed [eco_strayed_clock_nets $eco_clock_slew_limit]
+set strayed_names {}
+foreach entry $strayed {
+    dict set strayed_names [[lindex $entry 0] getName] 1
+}
+
+# Buffers in front of a slice's pin stand at the pin, on the slice's edge.
+set hold [eco_hold_buffers $eco_hold_margin $eco_hold_buffer $eco_hold_buffer_delay $eco_hold_buffer_delay_slow \
+    $strayed_names 1]
+eco_mark_for_reroute [lmap entry $strayed {lindex $entry 0}]
+
+eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold $strayed
+eco_finish $hold $resized $strayed $reports/eco_congestion.rpt $build_dir/eco_reroute.txt
+
+check_supplies 0
+write_db $build_dir/eco_edit.odb
