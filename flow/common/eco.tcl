@@ -128,13 +128,16 @@ proc eco_strayed_clock_nets {slew_limit} {
     return $strayed
 }
 
-# Hold: delay buffers in front of each endpoint under the margin, as many as its miss calls for,
-# where the endpoint's setup slack at the slow corner leaves room for them. Registers on a clock
-# net in skip_clock_nets are left, since a net that is routed again clocks them earlier once its
+# Hold: delay buffers in front of each endpoint under the margin, as many as its miss calls for
+# and its setup slack at the slow corner leaves room for. Registers on a clock net in
+# skip_clock_nets are left, since a net that is routed again clocks them earlier once its
 # edge is sharp, and buffers sized for today's late clock then cost setup (slice-eco-4).
 # With at_macro_pin, buffers in front of a macro's pin stand at the pin rather than at its centre.
+# window_buffer, {master fast_delay slow_delay}, serves an endpoint whose setup slack leaves no
+# room for the buffers it needs: a faster flavour gives more delay at the fast corner for each
+# picosecond it costs at the slow one.
 # Returns a dictionary: buffers, cells, nets (new and cut), skipped (one line each).
-proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_clock_nets {at_macro_pin 0}} {
+proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_clock_nets {at_macro_pin 0} {window_buffer {}}} {
     set db [ord::get_db]
     set block [ord::get_db_block]
     set result [dict create buffers 0 cells {} nets {} skipped {}]
@@ -143,7 +146,11 @@ proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_
         -format end -digits 2
     set report [utl::redirectStringEnd]
     foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $report] {
+        # a register's name holds brackets of its own, while a macro's bus pin is found as named
         set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet $name]
+        }
         if {$pin eq ""} {
             dict lappend result skipped "$name (a port)"
             continue
@@ -157,9 +164,17 @@ proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_
         set miss [expr {$margin - $slack}]
         set count [expr {int(ceil($miss / $buffer_delay))}]
         set setup [get_property $pin slack_max]
+        # as many as the setup slack leaves room for, and the endpoint is listed if that is fewer
+        set master $buffer_master
         if {$setup < $count * $buffer_delay_slow} {
-            dict lappend result skipped [format "%s (hold %.1f ps, setup %.1f ps)" $name $slack $setup]
-            continue
+            if {[llength $window_buffer]} {
+                lassign $window_buffer master fast slow
+                set count [expr {min(int(ceil($miss / $fast)), max(0, int(floor($setup / $slow))))}]
+            } else {
+                set count [expr {max(0, int(floor($setup / $buffer_delay_slow)))}]
+            }
+            dict lappend result skipped [format "%s (hold %.1f ps, setup %.1f ps, %d of %s)" $name $slack $setup $count $master]
+            if {!$count} continue
         }
         set net [$iterm getNet]
         set inst [$iterm getInst]
@@ -174,7 +189,7 @@ proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_
         set upstream $net
         for {set index 0} {$index < $count} {incr index} {
             set buffer_name eco_hold_[dict get $result buffers]
-            set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] $buffer_name]
+            set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
             $buffer setLocation $x $y
             $buffer setPlacementStatus PLACED
             [$buffer findITerm A] connect $upstream

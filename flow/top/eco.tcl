@@ -21,6 +21,14 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
 }
 source $platform_dir/setRC.tcl
+# The port budgets count from the register nearest the mean clock arrival, which the
+# constraints choose when they are read, so the parasitics come first. Read before them, the
+# tree had no wires and the choice fell on a lockup latch 33 ps before the mean at the fast
+# corner, which read the slices' input links 20 to 27 ps short of hold. They are read again
+# after, since a load set by the constraints is timed wrongly until they are.
+foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/route.spef
+}
 set ::clock_tree_built 1
 read_constraints constraints/macsec_top_flow.sdc
 set masters_before [eco_begin $build_dir/route.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
@@ -58,7 +66,7 @@ foreach entry $strayed {
 
 # Buffers in front of a slice's pin stand at the pin, on the slice's edge.
 set hold [eco_hold_buffers $eco_hold_margin $eco_hold_buffer $eco_hold_buffer_delay $eco_hold_buffer_delay_slow \
-    $strayed_names 1]
+    $strayed_names 1 $eco_hold_window_buffer]
 eco_mark_for_reroute [lmap entry $strayed {lindex $entry 0}]
 
 eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold $strayed

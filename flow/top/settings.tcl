@@ -169,3 +169,11 @@ set final_slice_views_dir build/macsec_top/slice_final
 source flow/common/eco_settings.tcl
 # flat timing reads hold inside a partition 4 to 6 ps worse than the partition alone
 set eco_hold_margin 6
+# The slices' dout_credit pins come straight from the top's ports and leave a window of about
+# 50 ps of setup at slow against 13 ps of hold at fast, which two BUFx2_R at the pin overran by
+# 4.6 ps of setup (27 and 29 ps each at slow). The SLVT buffer gives 10.8 against 17.3 ps in its
+# tables (1.6 to 1, against 1.8 for RVT); with its wire at the pin about 9 and 19 ps are counted.
+set eco_hold_window_buffer {BUFx2_ASAP7_75t_SL 9 19}
+# BUFx2_R at a slice's pin, with its wire, measured 26.7 to 28.9 ps at slow on the routed top
+set eco_hold_buffer_delay_slow 28
+
