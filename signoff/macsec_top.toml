@@ -166,10 +166,10 @@ reason = "The fail bits load at the end of a march, only while fail_valid_core i
 # scan into the slices
 [[crossing]]
 scheme = "other"
-from = ["scan_lockup_*"]
-to = ["u_slice_*.scan_in"]
+from = ["u_test_access.dr_shift[*]"]
+to = ["scan_lockup_*"]
 modes = ["func", "bist", "tap"]
-reason = "A lockup latch on the TAP clock ends a top chain segment whose last register is in the TAP. The slice reads scan_in only at scan flops with scan_en high, which happens only in shift mode, where test_mode gives the TAP clk."
+reason = "A top chain segment whose last register is in the TAP (tck) ends in a lockup latch on the receiving slice's clock (clk), and the latch drives only that slice's scan_in. The slice reads scan_in only at scan flops with scan_en high, which happens only in shift mode, where test_mode gives the TAP clk."
 
 # tap ports in test mode
 [[crossing]]
