@@ -18,7 +18,8 @@ OPENROAD_ROUTE := env TMPDIR=/tmp FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -
 TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 stamp = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --value "$(TOOL_VERSIONS)"
 
-# Timing ECO on a routed level (slice or top): extraction in a session of its own, the edits,
+# Timing ECO on a routed level (slice or top): extraction in a session of its own, a level's own
+# step after it if any (the third argument), the edits,
 # and detailed routing of what they touched. The router can stop on a pin without an access
 # point (DRT-1231) on a net that the edits never touched; the pin's cell is then listed and the
 # routing starts again with the wires around every listed cell removed.
@@ -26,6 +27,7 @@ ECO_SCRIPTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route
   flow/common/names.tcl
 define eco_recipe
 FLOW_LEVEL=$(1) FLOW_EXTRACT_STAGE=route $(OPENROAD) -log $(2)/logs/extract_route.log flow/common/extract.tcl
+$(3)
 $(OPENROAD_ROUTE) -log $(2)/logs/eco.log flow/$(1)/eco.tcl
 rm -f $(2)/eco_access.txt
 for attempt in 1 2 3 4 5 6; do \

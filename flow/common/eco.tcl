@@ -128,6 +128,49 @@ proc eco_strayed_clock_nets {slew_limit} {
     return $strayed
 }
 
+# The timer's pin of an endpoint named in a report, or "" for a port. A register's name holds
+# brackets of its own, while a macro's bus pin is found as named.
+proc eco_pin {name} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+        set pin [get_pins -quiet $name]
+    }
+    return $pin
+}
+
+# A chain of count buffers of the master in front of the instance pin iterm, at its cell's centre
+# or, with at_macro_pin, at a macro's pin. Adds them to the dictionary of eco_hold_buffers.
+proc eco_insert_chain {result iterm count master at_macro_pin} {
+    set db [ord::get_db]
+    set block [ord::get_db_block]
+    set net [$iterm getNet]
+    set inst [$iterm getInst]
+    if {$at_macro_pin && [[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    $iterm disconnect
+    set upstream $net
+    for {set index 0} {$index < $count} {incr index} {
+        set buffer_name eco_hold_[dict get $result buffers]
+        set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $upstream
+        set upstream [odb::dbNet_create $block ${buffer_name}_net]
+        [$buffer findITerm Y] connect $upstream
+        dict lappend result cells $buffer
+        dict lappend result nets $upstream
+        dict incr result buffers
+    }
+    $iterm connect $upstream
+    dict lappend result nets $net
+    return $result
+}
+
 # Hold: delay buffers in front of each endpoint under the margin, as many as its miss calls for
 # and its setup slack at the slow corner leaves room for. Registers on a clock net in
 # skip_clock_nets are left, since a net that is routed again clocks them earlier once its
@@ -146,11 +189,7 @@ proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_
         -format end -digits 2
     set report [utl::redirectStringEnd]
     foreach {line name slack} [regexp -all -inline -line {^(\S+)(?: \(\S+\))?\s+\S+\s+\S+\s+(-?[0-9.]+) \((?:VIOLATED|MET)\)$} $report] {
-        # a register's name holds brackets of its own, while a macro's bus pin is found as named
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} {
-            set pin [get_pins -quiet $name]
-        }
+        set pin [eco_pin $name]
         if {$pin eq ""} {
             dict lappend result skipped "$name (a port)"
             continue
@@ -176,31 +215,7 @@ proc eco_hold_buffers {margin buffer_master buffer_delay buffer_delay_slow skip_
             dict lappend result skipped [format "%s (hold %.1f ps, setup %.1f ps, %d of %s)" $name $slack $setup $count $master]
             if {!$count} continue
         }
-        set net [$iterm getNet]
-        set inst [$iterm getInst]
-        if {$at_macro_pin && [[$inst getMaster] isBlock]} {
-            set box [$iterm getBBox]
-        } else {
-            set box [$inst getBBox]
-        }
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        $iterm disconnect
-        set upstream $net
-        for {set index 0} {$index < $count} {incr index} {
-            set buffer_name eco_hold_[dict get $result buffers]
-            set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            [$buffer findITerm A] connect $upstream
-            set upstream [odb::dbNet_create $block ${buffer_name}_net]
-            [$buffer findITerm Y] connect $upstream
-            dict lappend result cells $buffer
-            dict lappend result nets $upstream
-            dict incr result buffers
-        }
-        $iterm connect $upstream
-        dict lappend result nets $net
+        set result [eco_insert_chain $result $iterm $count $master $at_macro_pin]
     }
     return $result
 }

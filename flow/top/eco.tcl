@@ -51,6 +51,44 @@ foreach net [sta::find_all_clk_nets] {
     }
 }
 lassign [eco_drive_up $eco_slew_limit $eco_drive_passes $eco_drive_steps $dont_use] drive_steps slew_left
+
+# A net still over the slew limit at the strongest drive is a long wire to one load, and a
+# buffer half way along it halves the wire behind each driver. The first ECO'd top left 348 ps
+# at pnrsp_pn[2]'s D pin behind a BUFx16f over 35.7 fF (sign-off's limit is 320 ps). Nets that a
+# slice drives are left, since the slice's own view gives their drive.
+set split_cells {}
+set split_nets {}
+foreach entry $slew_left {
+    set net [$block findNet [lindex $entry 0]]
+    if {$net eq "NULL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] != 1} continue
+    set from [[$driver getInst] getBBox]
+    set to [[[lindex $loads 0] getInst] getBBox]
+    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+    set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+    set name eco_split_[llength $split_cells]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_split_buffer] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set load [lindex $loads 0]
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    set new_net [odb::dbNet_create $block ${name}_net]
+    [$buffer findITerm Y] connect $new_net
+    $load connect $new_net
+    lappend split_cells $buffer
+    lappend split_nets $net $new_net
+}
+sta::delays_invalid
 set_dont_touch [get_cells $clock_cells]
 eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
 unset_dont_touch [get_cells $clock_cells]
@@ -67,9 +105,27 @@ foreach entry $strayed {
 # Buffers in front of a slice's pin stand at the pin, on the slice's edge.
 set hold [eco_hold_buffers $eco_hold_margin $eco_hold_buffer $eco_hold_buffer_delay $eco_hold_buffer_delay_slow \
     $strayed_names 1 $eco_hold_window_buffer]
+# the TAP's endpoints that sign-off's tck modes time apart, listed by eco_tap.tcl
+set channel [open $build_dir/eco_tap.txt]
+foreach line [split [string trim [read $channel]] \n] {
+    if {$line eq ""} continue
+    lassign $line name count
+    set pin [eco_pin $name]
+    if {$pin eq ""} {
+        error "eco_tap.txt names $name, which is no pin"
+    }
+    set hold [eco_insert_chain $hold [sta::sta_to_db_pin $pin] $count $eco_hold_buffer 1]
+    dict lappend hold skipped "$name ($count buffers for sign-off's tck modes)"
+}
+close $channel
 eco_mark_for_reroute [lmap entry $strayed {lindex $entry 0}]
 
+dict set hold cells [concat [dict get $hold cells] $split_cells]
+dict set hold nets [concat [dict get $hold nets] $split_nets]
 eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold $strayed
+set channel [open $reports/eco_changes.rpt a]
+puts $channel "long nets split at the strongest drive: [llength $split_cells]"
+close $channel
 eco_finish $hold $resized $strayed $reports/eco_congestion.rpt $build_dir/eco_reroute.txt
 
 check_supplies 0

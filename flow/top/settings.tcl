@@ -176,4 +176,5 @@ set eco_hold_margin 6
 set eco_hold_window_buffer {BUFx2_ASAP7_75t_SL 9 19}
 # BUFx2_R at a slice's pin, with its wire, measured 26.7 to 28.9 ps at slow on the routed top
 set eco_hold_buffer_delay_slow 28
-
+# the buffer put half way along a long net that the strongest driver leaves over the slew limit
+set eco_split_buffer BUFx12f_ASAP7_75t_L
