@@ -435,6 +435,20 @@ unshared latency of the worst crossbar path, launch + capture   237 + 199      n
 The worst crossbar paths run from ``bank_block`` into ``bankreq_*``, and their clocks part at the register tree's third level.
 The 5% derate on the unshared latency costs such a path about 22 ps of setup at the slow corner.
 
+On the routed top with its ECO (top-eco-1), extracted and timed on the routed slice's views, the flow's final report gives:
+
+==================================================  ================  ================  ================
+Figure (ps)                                         slow              typical           fast
+==================================================  ================  ================  ================
+mean insertion at the top's flops                   604.0             453.5             367.8
+arrival at the slices' clock pins                   355.8 to 375.1    278.0 to 294.0    234.2 to 248.5
+slices' registers against the top's, mean           +7.7              +20.3             +30.1
+==================================================  ================  ================  ================
+
+The slices' offset grows from slow to fast by 22.4 ps, because the top's side of the balance is buffer delay and the slices' side carries long wires.
+That is the window that the slices' ``dout_credit`` pins, fed straight from the top's ports, have to fit between setup at slow and hold at fast.
+The flop skew of that report (318.4 ps at slow) counts the TAP's registers on ``clk`` behind its multiplexer, which the 50 ps target leaves out; the skew among the top's own flops on the routed top was not measured apart.
+
 ``tck`` stays at the west end of the spine.
 The crossings between ``clk`` and ``tck`` are the BIST request into ``clk`` and the BIST status into ``tck`` (BIST).
 Each crossing is bounded by a maximum delay of one ``clk`` period with its clock latency ignored, and has no hold check.

@@ -40,10 +40,27 @@ The flow's constraints, with test_mode free, count the ports from tck's own regi
 The slew miss is a BUFx16f at the strongest drive over 35.7 fF of wire, 115 ps of wire delay.
 The crossing is the chain from the TAP's last data register bit through a lockup latch on slice 0's clock into that slice's ``scan_in``; the entry was written when the latch stood on the TAP clock.
 
-Second ECO, commit ``(this record's)``
---------------------------------------
+Second ECO, commit ``b03d9b6``
+-----------------------------
 
 * ``eco_tap.tcl`` reads the routed top in func mode, whose TAP constraints bist and tap share, in a session of its own and lists the endpoints outside the core clock's group under the hold margin, with the buffers each needs at its worse corner (11 endpoints, 1 to 6 buffers, all with over 500 ps of setup).
 * A net that the strongest drive leaves over the slew limit and that has one load gets a buffer half way along it.
 * A window-limited endpoint (``dout_credit``) gets the SLVT buffer, and the RVT buffer counts 28 ps at slow at a slice's pin.
 * The crossing entry names the TAP's data register bits into the lockup latches.
+
+.. code-block:: text
+
+   ECO: 121 drive steps, 102 cells sized, 4 long nets split, 889 hold buffers (11 endpoints of them for the TAP,
+        5 dout_credit pins with two BUFx2_SL each), 7 clock nets routed again
+   router: 1,132, 15, 3, 0 violations in 18 min 42 s at 8 threads, peak 15.0 GB
+   final timing (flow's constraints, routed slice's views):
+   corner   setup WNS   setup TNS    hold WNS    hold TNS (ps)
+   slow           0.0         0.0        14.0         0.0
+   typical        0.0         0.0        10.0         0.0
+   fast          76.8         0.0         2.1         0.0
+   worst data slew at slow: 289.0 ps at pnrsp_pn[271]'s D pin (limit 320)
+   slices' registers against the top's: +7.7 ps (slow), +20.3 (typical), +30.1 (fast)
+
+The ECO's change report lists the TAP's endpoints under the heading of endpoints left, with the reason on each line; they were served.
+The 0.0 ps of setup at slow is the lockup latches into the slices' scan inputs, whose data arrives within their borrowing limit.
+
