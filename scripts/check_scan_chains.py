@@ -43,15 +43,31 @@ def is_register(master):
     return master.getName().startswith(("SDF", "DFF"))
 
 
-# The asynchronously reset flops of the top take the chain through a multiplexer on D.
+# The asynchronously reset flops of the top take the chain through a multiplexer on D, and hold
+# buffers may stand between them.
 def muxed_register(mux):
     net = output_net(mux, ["Y"])
-    if net is None:
-        return None
-    for iterm in net.getITerms():
-        if pin_name(iterm) == "D" and iterm.getInst().getMaster().getName().startswith("DFFASRHQN"):
-            return iterm.getInst()
+    for _ in range(STEP_LIMIT):
+        if net is None:
+            return None
+        below = None
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            master = iterm.getInst().getMaster().getName()
+            if pin_name(iterm) == "D" and master.startswith("DFFASRHQN"):
+                return iterm.getInst()
+            if master.startswith(("BUF", "HB")) and pin_name(iterm) == "A":
+                below = output_net(iterm.getInst(), ["Y"])
+        net = below
     return None
+
+
+# The multiplexer takes the chain on one input of its A pair and scan_en on the other. Scan
+# insertion puts the chain on A2, and timing repair may swap the pair's pins (top-signoff-2).
+def scan_enabled(mux, pin):
+    other = find_pin(mux, "A1" if pin == "A2" else "A2")
+    return other is not None and other.getNet() is not None and plain(other.getNet().getName()).startswith("scan_en")
 
 
 # Scan inputs fed by a net, through buffers, since the chain net also carries functional loads.
@@ -80,7 +96,8 @@ def next_stages(net):
                 found.append(("flop", pin, inst))
             elif name.startswith("DLL") and pin == "D":
                 found.append(("latch", pin, inst))
-            elif name.startswith("AO22") and pin == "A2" and muxed_register(inst) is not None:
+            elif name.startswith("AO22") and pin in ("A1", "A2") and scan_enabled(inst, pin) \
+                    and muxed_register(inst) is not None:
                 found.append(("flop", pin, muxed_register(inst)))
             elif name.startswith(("BUF", "HB")) and pin == "A":
                 below = output_net(inst, ["Y"])
