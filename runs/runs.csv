@@ -57,3 +57,6 @@ slice-route-5,macsec_slice,route,40.5,,,0,1601,,
 top-cts-8,macsec_top,route,0.0,0,-9.1,0,,,
 slice-signoff-4,macsec_slice,signoff,18.1,0,2.5,0,0,4612.9,20382
 slice-signoff-5,macsec_slice,signoff,18.1,0,2.5,0,0,4612.9,20382
+top-route-4,macsec_top,route,0.0,0,2.1,0,0,,
+top-eco-1,macsec_top,eco,0.0,0,2.1,,0,,
+top-signoff-2,macsec_top,signoff,0.0,0,2.1,0,3600,5047.2,32657
