@@ -43,6 +43,9 @@ Project checks
    PASS  clock_tree         slice slow 276.2 ps mean, 58.9 ps skew, fast 164.3 ps mean, 38.7 ps skew; top slow
                             623.9 ps mean, 260.9 ps skew, fast 398.3 ps mean, 157.2 ps skew; every register clocked;
                             slices at the top's mean and descriptor registers at the whole's, within the bound
+   FAIL  flat_timing        func slow setup -21.4 ps; func fast hold -10.7 ps; shift fast hold -10.7 ps; capture slow
+                            setup -20.3 ps; capture fast hold -10.7 ps; bist and tap as func
+                            (setup TNS -116.3 ps, hold TNS -263.0 ps; shift setup +321.0 ps)
    FAIL  ir_drop            rail  slice (mV, %)   top (mV, %)    sum (mV, %)   limit
                             VDD   2.85  0.41%     12.80  1.83%   15.65  2.24%  3.0%
                             VSS   3.88  0.55%     12.60  1.80%   16.48  2.35%  3.0%
@@ -53,3 +56,12 @@ The IR check first failed also for want of the top's own analysis, which ``make 
 The scan chain check stopped twice on the top before it was mended: at ``scan_mux_6``, whose A pair (the chain and ``scan_en``) the route stage's timing repair had swapped, and at ``scan_mux_21``, whose register the ECO's hold buffers now stand in front of, while the shift simulation passes.
 It now takes the chain on either pin of the pair when the other is on a ``scan_en`` net, and follows buffers to the register.
 Run on a copy of the top with ``scan_mux_6``'s ``scan_en`` input moved to another net, it fails: ``chain 1 stops at net _05531_ after u_xbar.g_source[2].g_bank[4].u_queue.entry[2][1]$_DFF_P_, 322 flops in``.
+
+Flat timing
+-----------
+
+The setup miss is ``dout_credit`` from the top's ports into each slice's port register.
+Its budget counts from the register nearest the mean clock arrival, which flat timing takes over both levels' registers (623.9 ps at slow) and the top's sign-off over the top's own (603.9 ps), so the same path reads 20 ps tighter flat; the remaining 13.9 ps of the 33.9 ps difference was not traced.
+The hold miss runs from the top's ``pnrsp_pn[393]`` into ``u_slice_6/u_rob.land_pn[9]``, whose clock arrives 42 ps after the slice's mean at fast; the slice's view reads that pin 13.1 ps better than flat timing does, more than the 4 to 6 ps that the ECO's margin allows for.
+Neither is repaired: the first needs the port budget's reference settled between the levels, the second more hold margin at the top's pins into the slices or the slice's pin-to-register hold in its own repair.
+
