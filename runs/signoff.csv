@@ -19,21 +19,22 @@ macsec_slice,synth_cells,20382
 macsec_slice,timed_endpoints,63644
 macsec_slice,wire_length_um,275016
 macsec_top,bench_config_write_lost_cycles,1
-macsec_top,bench_config_write_source_lost_cycles,14
-macsec_top,bench_contended_permille,926
+macsec_top,bench_config_write_source_lost_cycles,16
+macsec_top,bench_contended_permille,933
 macsec_top,bench_fixed_bank_permille,1000
-macsec_top,bench_latency_cycles,13
+macsec_top,bench_latency_cycles,14
 macsec_top,bench_shared_sa_permille,1000
 macsec_top,bench_throughput_permille,1000
-macsec_top,cell_area_um2,5780.62
+macsec_top,cell_area_um2,5047.16
 macsec_top,core_area_um2,165005
 macsec_top,die_area_um2,165299
 macsec_top,excepted_endpoints,666
 macsec_top,exceptions,20
-macsec_top,hold_slack_ns,-0.023271
+macsec_top,hold_slack_ns,0.002055
 macsec_top,max_delays_ns,30.8889
 macsec_top,period_ns,0.888889
-macsec_top,setup_slack_ns,-0.222699
-macsec_top,synth_cells,20450
-macsec_top,timed_endpoints,91112
-macsec_top,wire_length_um,606245
+macsec_top,power_mw,403.97
+macsec_top,setup_slack_ns,0
+macsec_top,synth_cells,21543
+macsec_top,timed_endpoints,94537
+macsec_top,wire_length_um,588770
