@@ -7,30 +7,10 @@ source flow/top/views.tcl
 source flow/slice/reports.tcl
 source flow/common/names.tcl
 source flow/common/eco.tcl
+source flow/top/eco_load.tcl
 
-read_db $build_dir/route.odb
-rename_nets_apart_from_cells
+load_routed_top constraints/macsec_top_flow.sdc
 set block [ord::get_db_block]
-
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [cell_libs $corner $vts] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
-}
-source $platform_dir/setRC.tcl
-# The port budgets count from the register nearest the mean clock arrival, which the
-# constraints choose when they are read, so the parasitics come first. Read before them, the
-# tree had no wires and the choice fell on a lockup latch 33 ps before the mean at the fast
-# corner, which read the slices' input links 20 to 27 ps short of hold. They are read again
-# after, since a load set by the constraints is timed wrongly until they are.
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
-}
-set ::clock_tree_built 1
-read_constraints constraints/macsec_top_flow.sdc
 set masters_before [eco_begin $build_dir/route.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
 
 set reports $build_dir/reports

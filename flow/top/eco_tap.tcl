@@ -5,6 +5,7 @@ set slice_views_dir $final_slice_views_dir
 source flow/top/views.tcl
 source flow/common/names.tcl
 source flow/common/eco.tcl
+source flow/top/eco_load.tcl
 
 # The flow's constraints leave test_mode free and count tms and tdi from tck's own registers.
 # Sign-off's tck modes (func, bist and tap) count them from the falling edge of the generated TAP
@@ -13,23 +14,7 @@ source flow/common/eco.tcl
 # This session reads the top in func mode, whose TAP constraints bist and tap share, and writes
 # the endpoints outside the core clock's group that lie under the ECO's hold margin, with the
 # buffers each needs at its worst corner, for the ECO session to insert. It changes nothing.
-read_db $build_dir/route.odb
-rename_nets_apart_from_cells
-
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [cell_libs $corner $vts] {
-        read_liberty -corner $corner $lib
-    }
-    read_liberty -corner $corner $slice_views_dir/${slice_master}_$corner.lib
-}
-source $platform_dir/setRC.tcl
-foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/route.spef
-}
-set ::clock_tree_built 1
-read_constraints constraints/macsec_top_func.sdc
+load_routed_top constraints/macsec_top_func.sdc
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/route.spef
 }
