@@ -3,12 +3,12 @@ top-eco-1
 
 The top's new ECO stage on the routed top of top-route-4, final timing on the routed slice's views, and a sign-off run on its result in a scratch copy (``signoff run signoff/macsec_top.toml -j 4`` in a worktree of commit ``b755772`` with the final files copied, not recorded).
 
-First ECO, commit ``b755772``
------------------------------
+First ECO runs, commits ``b755772`` and ``b0938ed``
+---------------------------------------------------
 
 The ECO read the extracted top with the routed slice's views and the flow's constraints.
 Its port budgets counted from a lockup latch 33 ps before the registers' mean at fast, because the constraints were read before the parasitics and chose their reference register on a tree without wires; the slices' input links then read 20 to 27 ps short of hold (1,245 endpoints).
-A first run with that reading and a second with the slices' bus pins found gave:
+The run at ``b755772`` with that reading was stopped in its routing. A second run with the parasitics read first and the slices' bus pins found, the code that ``b0938ed`` then committed without its SLVT window buffers, gave:
 
 .. code-block:: text
 
@@ -19,9 +19,10 @@ A first run with that reading and a second with the slices' bus pins found gave:
    final timing: setup -4.6 ps at slow (dout_credit of slices 3 and 2), hold +1.2 ps at fast
 
 The two BUFx2_R in front of each ``dout_credit`` pin took 26.7 and 28.9 ps at slow against the 25 ps that the ECO counted.
+A third run at ``b0938ed`` put two BUFx2_SL at each of five ``dout_credit`` pins (860 hold buffers) and read setup 0.0 ps at slow and hold +1.8 ps at fast in the final timing; its sign-off run was stopped early and gave no verdict.
 
-Sign-off on that top
---------------------
+Sign-off on the second run's top
+--------------------------------
 
 Lock, design, size, structure, bench, coverage, placement, grid, macros, parasitics and corners passed.
 equiv, rtl, lvs, gatesim, power and ir found nothing and failed only on their pending rows, which are removed.
@@ -41,7 +42,7 @@ The slew miss is a BUFx16f at the strongest drive over 35.7 fF of wire, 115 ps o
 The crossing is the chain from the TAP's last data register bit through a lockup latch on slice 0's clock into that slice's ``scan_in``; the entry was written when the latch stood on the TAP clock.
 
 Second ECO, commit ``b03d9b6``
------------------------------
+------------------------------
 
 * ``eco_tap.tcl`` reads the routed top in func mode, whose TAP constraints bist and tap share, in a session of its own and lists the endpoints outside the core clock's group under the hold margin, with the buffers each needs at its worse corner (11 endpoints, 1 to 6 buffers, all with over 500 ps of setup).
 * A net that the strongest drive leaves over the slew limit and that has one load gets a buffer half way along it.

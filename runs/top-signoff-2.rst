@@ -32,6 +32,8 @@ DRC
 ---
 
 Every M4.W.3 marker lies on the via cell ``VIA_via4_5_216_96_2_1_250_58`` of the slice's GDS, which the slice's memory grid puts on the memories' M4 supply pins (2,331 in each slice).
-Its M4 enclosure takes the pin's 96 nm height, twice the layer's 48 nm step that the deck's rule forbids as an even multiple.
-The slice's own run sampled 36 of its 169 windows and drew none of them (slice-signoff-5).
-The fix belongs in the slice's memory grid, and it needs the slice rebuilt from its power grid and signed off again, then the top's views and layout; it is listed in ``signoff/pending``.
+Its M4 enclosure is 96 nm tall, an even multiple of the layer's 24 nm minimum width, which the deck's rule forbids.
+Read against the memories' LEF on the slice's final database, each of the 2,331 enclosures lies inside a memory's M4 supply pin of the same height, so merged with the pin it adds no edge.
+The slice's own runs take the memories as their LEF pins and read no marker (slice-signoff-5, and a second sample of the slice's DRC with ``--seed 7``, 36 other windows); at the top the memories are empty cells in the slice's GDS, and the enclosures stand alone.
+On a scratch copy of the slice's power grid stage, ``add_pdn_connect`` with ``-max_rows 1``, with ``-fixed_vias VIA45`` or with both still drew the 96 nm enclosure.
+The item is listed in ``signoff/pending``: the slice's GDS can carry the memories' LEF pin shapes in their empty cells, or a script of the flow can replace the vias, and either needs the slice signed off again.
