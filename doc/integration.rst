@@ -7,7 +7,7 @@ The block takes one descriptor per cycle on each of its eight input links from t
 Ports and transfers are specified in Interface, and test access in Test access.
 
 The block is not signed off.
-The figures on this page come from the runs named beside them, and several are from the first pass or from stages before routing, since the final data of the second pass will be rebuilt.
+The figures on this page come from the runs named beside them; some are from earlier passes or from stages before routing, where the third pass's routed data were not measured again.
 Each such figure stands once on this page, in the table that names its run.
 
 Placement
@@ -266,40 +266,27 @@ Timing at the block's boundary
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``top_timing``,                     The first pass, routed, missed setup by 338.7 ps (slow) and hold by 23.3 ps (slow) and
-``macsec_top:slack:*``              13.9 ps (fast) in the flow (top-route-1). Sign-off read setup -222.7 ps and output hold
-                                    -9.9 ps on 100 ``dout`` bits (top-signoff-1). The second pass left 482 functional
-                                    setup misses of -72 to -108.8 ps at global route (top-route-3). In the third pass, after
-                                    the route stage's repair at global route, every crossbar path closes and setup misses
-                                    by 304.5 ps (TAP), 19.4 ps (``dout_credit``) and 13.7 ps (one ``pnrsp_pn`` bit), hold by
-                                    92.8 ps (TAP) and 12.2 ps (``dout_credit``) at fast (top-cts-6). Not detailed-routed.
-``slice_input_window``              Each descriptor-link input of the slice now meets one port register (slice-synth-2).
-                                    On the third pass's tree every link pin has a window at both corners, narrowest at
-                                    ``dout_credit`` (+4.0 ps setup, +9.0 ps hold, top-cts-5). At global route before repair
-                                    ``dout_credit`` reads +7.5 ps setup and -16.5 ps hold (top-cts-6), so it has no window
-                                    once its hold is repaired. Not read on the routed slice's views.
-``macsec_slice:slack:*``            Setup misses by 21.9 ps at SS on one endpoint, ``pnrsp_pn[44]`` into
-                                    ``u_rob.land_pn[44]`` (slice-signoff-3).
-``flat_timing``                     The first pass read setup -248.8 ps (slow) and hold -47.7 ps (fast) with 44,486 SPEF
-                                    names not found (checks-final).
-``top_tap_reference``               The top's layout was built before the TAP ports were referred to the generated TAP
-                                    clock.
+``flat_timing``                     Flat timing of both levels reads setup -21.4 ps at slow on ``dout_credit`` into the
+                                    slices' port registers and hold -10.7 ps at fast from the top's ``pnrsp_pn`` registers
+                                    into slice 6's reorder buffer, in every at-speed mode; sign-off on the slice's views meets
+                                    both (checks-pass3).
+``slice_input_window``              ``dout_credit`` comes straight from the top's ports and needs two SLVT buffers at each
+                                    slice pin to meet hold at fast and setup at slow (top-eco-1); its window rests on the
+                                    slices' cross-corner offset.
+``top_timing``                      Met in sign-off in every mode (setup 0.0 ps at SS on lockup latches at their borrowing
+                                    limit, hold +2.1 ps at FF, top-signoff-2); listed for the flat timing and until a clean-
+                                    checkout run.
 ==================================  ==========================================================================================
 
-Clocks and electrical
-~~~~~~~~~~~~~~~~~~~~~
+Clocks
+~~~~~~
 
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``clock_tree``                      The slices' offset from the top's registers is bounded by 44.4 ps, and the first and
-                                    second passes' offsets are under Insertion delay. The second pass had 93 clock pins over
-                                    60 ps (top-route-3). In the third pass the slices sit -13.5 ps (slow) and +15.1 ps
-                                    (fast) off (top-cts-5), the top's core flops lie 49.9 ps apart at slow, and the TAP's
-                                    flops on ``clk`` arrive at 651.7 to 1,354.4 ps (top-cts-6). Not run on final data.
-``macsec_slice:clocks:slew/*``      23 of 7,314 clock pins exceed 60 ps at TT, worst 112.5 ps (slice-signoff-3).
-``macsec_top:clocks:slew/*``        55 of 6,292 clock pins exceed 60 ps at TT, worst 92.4 ps (top-signoff-1).
-``macsec_top:electrical:*``         41 pins exceed 0.32 ns of slew at SS, worst 0.405 ns (top-signoff-1).
+``clock_tree``                      The slices' registers sit +7.7 ps (slow) and +30.1 ps (fast) off the top's own on the
+                                    routed top (top-eco-1), within the 44.4 ps bound of the project's check (checks-pass3).
+                                    The TAP's registers on ``clk`` spread from about 400 to 770 ps at slow.
 ==================================  ==========================================================================================
 
 Power and static drop
@@ -308,12 +295,9 @@ Power and static drop
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``ir_drop_levels``,                 The slice drops 0.78% (VSS) and 0.66% (VDD) against 0.4% (slice-signoff-3). The
-``macsec_slice:ir:*``               third pass's grid reads 0.23% in an estimate and has not been through sign-off
-                                    (slice-ir-2). The project's check sums 2.82% at 1.25 times and fails on the slice's
-                                    share (top-ir-2).
-``macsec_top:power:*``,             Sign-off's power and drop checks did not run on the top, because its netlist had split
-``macsec_top:ir:*``                 ports (top-signoff-1). The flow's own analysis gives 1.81% on the grid of top-ir-2.
+``ir_drop_levels``                  The project's check at 1.25 times reads the slice's VSS share at 0.55% against 0.5% in
+                                    OpenROAD's analysis; sign-off reads the slice at 0.28% and 0.24% and the top at 0.49% at
+                                    the workload (checks-pass3, slice-signoff-4, top-signoff-2).
 ==================================  ==========================================================================================
 
 Test
@@ -322,28 +306,24 @@ Test
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``scan_chains``                     In the first pass top chain 1 shifted 7,931 cycles for its 7,930 flops (checks-final).
-                                    The second pass's scan database shifts every chain (netsim-vector-1), and its final
-                                    top netlist does not exist yet.
-``bist_status_reconvergence``       ``busy`` falls one ``clk`` cycle before ``done`` rises, so for one ``tck`` cycle a
-                                    BIST_STATUS capture can read both at 0 (top-crossings-1).
-``trst_release_rule``               Interface does not state the release rule of ``trst_n`` (top-crossings-1).
+``scan_chains``                     Chains balanced within 0.11% at both levels and every top chain shifts through on the
+                                    final netlists (checks-pass3); listed until a clean-checkout run.
+``trst_release_rule``               The ``trst_n`` crossing rests on IEEE 1149.1's release rule, which Interface does not
+                                    state.
+``bist_status_reconvergence``       A BIST_STATUS capture can read busy and done both low for one ``tck`` cycle.
+``bist_rerequest``                  Found by reading the RTL, untested: a BIST request raised again during a running march
+                                    reports that march's result.
+``mutant_survivors``                Slice survivors 8 and 19 and top survivor 4 need a stated figure or a cycle-exact
+                                    reference; slice 108 is equivalent.
 ==================================  ==========================================================================================
 
-Layout and logic checks
-~~~~~~~~~~~~~~~~~~~~~~~
+Layout
+~~~~~~
 
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``macsec_top:lvs:shorts``           24 shorts, three pairs of ``dout_data`` bits in each slice, wait for the rebuilt slice
-                                    (top-signoff-1).
-``macsec_top:equiv:macros``,        Both passed on the first pass's data with the slices' scan inputs held
-``macsec_top:rtl:*``                (top-crossings-1), and not yet on a full run of the new top.
-``macsec_top:gatesim:*``            The top has no final netlist with vector ports yet (top-signoff-1).
-``macsec_top:crossings:*``          77 crossings were unlisted in top-signoff-1. All 263 are listed on the first pass's
-                                    data (top-crossings-1).
-``macsec_top:levels:*``             The slice's own sign-off is not PASS.
-``slice_utilization``               The slice holds 55.6% of its core against 52% +- 2 points (slice-signoff-3). The third
-                                    pass reads 52% at the tree (slice-cts-2), and its routed figure is not measured.
+``macsec_top:drc:rule/M4.W.3``,     3,600 markers at the top on the slices' M4-to-M5 via arrays over the memories' supply
+``slice_memory_via_m4``             pins, whose 96 nm enclosures lie inside the pins; the slice's own DRC, with the memories
+                                    as their LEF pins, reads none (top-signoff-2).
 ==================================  ==========================================================================================
