@@ -72,7 +72,8 @@ result = pya.Layout()
 result.dbu = layout.dbu
 result.create_cell(top).copy_tree(layout.cell(top_index))
 
-# The memories inside the blocks have no GDS in the kit and stay empty, as black boxes.
+# The memories inside the blocks have no GDS in the kit. They stay black boxes, whose cells
+# hold only the parts of their supply pins that the block's GDS draws under its via arrays.
 allowed = re.compile(empty)
 missing = [cell.name for cell in result.each_cell() if cell.is_empty() and not allowed.fullmatch(cell.name)]
 orphans = [cell.name for cell in result.each_cell() if cell.name != top and cell.parent_cells() == 0]
