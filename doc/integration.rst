@@ -269,7 +269,11 @@ Item                                Figure
 ``flat_timing``                     Flat timing of both levels reads setup -21.4 ps at slow on ``dout_credit`` into the
                                     slices' port registers and hold -10.7 ps at fast from the top's ``pnrsp_pn`` registers
                                     into slice 6's reorder buffer, in every at-speed mode; sign-off on the slice's views meets
-                                    both (checks-pass3).
+                                    both (checks-pass3). The slice's Liberty views carry no OCV derate on the slice's own
+                                    clock and input paths (``write_timing_model`` leaves it out), so a top that integrates
+                                    them should time the checks at the slice's inputs with about 20 ps more setup and 13 ps
+                                    more hold uncertainty at the slices' clock pins; a trial ECO that did so read flat hold
+                                    +2.1 ps and setup -5.4 ps on ``dout_credit`` alone (top-eco-ocv-1, not signed off).
 ``slice_input_window``              ``dout_credit`` comes straight from the top's ports and needs two SLVT buffers at each
                                     slice pin to meet hold at fast and setup at slow (top-eco-1); its window rests on the
                                     slices' cross-corner offset.
@@ -317,13 +321,3 @@ Item                                Figure
                                     reference; slice 108 is equivalent.
 ==================================  ==========================================================================================
 
-Layout
-~~~~~~
-
-==================================  ==========================================================================================
-Item                                Figure
-==================================  ==========================================================================================
-``macsec_top:drc:rule/M4.W.3``,     3,600 markers at the top on the slices' M4-to-M5 via arrays over the memories' supply
-``slice_memory_via_m4``             pins, whose 96 nm enclosures lie inside the pins; the slice's own DRC, with the memories
-                                    as their LEF pins, reads none (top-signoff-2).
-==================================  ==========================================================================================
