@@ -273,7 +273,8 @@ Item                                Figure
                                     clock and input paths (``write_timing_model`` leaves it out), so a top that integrates
                                     them should time the checks at the slice's inputs with about 20 ps more setup and 13 ps
                                     more hold uncertainty at the slices' clock pins; a trial ECO that did so read flat hold
-                                    +2.1 ps and setup -5.4 ps on ``dout_credit`` alone (top-eco-ocv-1, not signed off).
+                                    +2.1 ps and setup -5.4 ps on ``dout_credit`` alone, and sign-off then missed hold there
+                                    by 6.4 ps (top-eco-ocv-1, not taken into the flow).
 ``slice_input_window``              ``dout_credit`` comes straight from the top's ports and needs two SLVT buffers at each
                                     slice pin to meet hold at fast and setup at slow (top-eco-1); its window rests on the
                                     slices' cross-corner offset.

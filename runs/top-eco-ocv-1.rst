@@ -31,4 +31,7 @@ Both columns are the project's flat check (``scripts/check_flat_timing.py``) wit
 
 What is left is the window at ``dout_credit``: hold at fast and setup at slow together are 2.5 ps short in flat timing, since the slice's hold buffers on that input, needed for its own minimum input delay, cost about twice as much at slow as they give at fast.
 
-Not done: sign-off of the trial's top, and the project's other checks on it. The trial was not adopted into the main build or the release run, which were built without it.
+Sign-off's timing on the trial's top, on the slice's views (``signoff run`` with a scratch copy of the top's configuration naming the trial's database and GDS, ``--only parasitics,slack,electrical,clocks,corners -j 4``): parasitics, electrical (31 of 31), clocks and corners pass, and slack fails hold at FF in every mode by up to 6.4 ps, 4 or 5 endpoints, on ``dout6_credit`` into ``u_slice_6/dout_credit``.
+With 20 ps more setup uncertainty at the slices' clock pins, the hold pass left those pins fewer buffers (0 or 1 SLVT buffer a pin) than the views' hold needs.
+So the trial moves ``dout_credit``'s miss from flat setup into sign-off's hold, and was not taken into the flow: the main build and the release run are built without it.
+A next trial keeps ``dout_credit``'s pins at the views' margins, or widens that window in the slice, whose own hold buffers on that input cost about twice as much at slow as they give at fast.
