@@ -1,0 +1,39 @@
+release-1
+=========
+
+The release run: a clean clone of commit ``9128ca4`` into an empty folder, with an empty ``build/``, and one ``make signoff CHECK_THREADS=8`` (thread count of the flow left at its default, 4, and 8 for detailed routing), started at 20:57 UTC.
+Before its first sign-off step the clone was advanced to ``dcebca8``, whose changes from ``9128ca4`` are the pending list (the two rows of the top's M4.W.3 item, which the new slice GDS closed, taken out) and records; no input of a flow stage changed.
+The clone lies outside the project's parent folder, so the ``lock`` check of its sign-off steps reads N/A (no specification lock beside it).
+
+Layout
+------
+
+============================  ===========================================================================
+Step                          Result
+============================  ===========================================================================
+``slice_layout``              PASS, 38 minutes (synthesis to GDS, beside other runs)
+``top_layout``                PASS, 2 h 12 min (synthesis to GDS); the top's ECO put 225 hold buffers
+                              (889 on the main build, whose slice came out of a stage-by-stage build and
+                              differs in its ECO: 25 hold buffers against 27)
+``signoff_slice``             SIGNOFF PASS macsec_slice: 28 passed; not applicable: lock, frozen, antenna,
+                              rebuilt, levels, faults
+``signoff_top``               SIGNOFF PASS macsec_top: 29 passed; not applicable: lock, frozen, antenna,
+                              rebuilt, faults
+============================  ===========================================================================
+
+=============================  ======================  ======================
+Figure (sign-off)              slice                   top
+=============================  ======================  ======================
+setup slack                    +20.7 ps (SS)           0.0 ps (SS, lockup
+                                                       latches at their
+                                                       borrowing limit)
+hold slack                     +5.2 ps (FF)            +6.0 ps (FF)
+IR drop at the workload        0.28%                   0.49%
+power at the workload          49.05 mW                403.9 mW
+cell area                      4,612.8 um2             4,996.9 um2
+wire                           275.0 mm                588.0 mm
+clock slew at TT               44.0 ps                 45.4 ps
+utilization                    51.7%
+DRC markers (sampled windows)  0                       0
+cells, both levels                                     178,070
+=============================  ======================  ======================
