@@ -66,4 +66,5 @@ slice-signoff-6,macsec_slice,signoff,18.1,0,2.5,0,0,4612.9,20382
 top-signoff-4,macsec_top,signoff,0.0,0,2.1,0,0,5047.2,32657
 top-eco-ocv-1,macsec_top,eco,,,,,0,,
 checks-pass4,both,checks,-21.4,-116.3,-10.7,,,,
-release-1,both,signoff,0.0,0,5.2,0,0,4996.9,178070
+release-1,macsec_slice,signoff,20.7,0,5.2,0,0,4612.8,20382
+release-1,macsec_top,signoff,0.0,0,6.0,0,0,4996.9,31963
