@@ -37,3 +37,27 @@ utilization                    51.7%
 DRC markers (sampled windows)  0                       0
 cells, both levels                                     178,070
 =============================  ======================  ======================
+
+After sign-off
+--------------
+
+``top_ir`` (the top's static drop at 1.25 times, flow stage) passed.
+The project's checks, as far as they had run when this record was written:
+
+.. code-block:: text
+
+   PASS  slvt_share         slice 6.2%, top's own 2.0%, top with 8 slices 5.6%, limit 28%
+   PASS  scan_chains        slice 919 to 920 flops (0.11%), 124 lockup latches; top 8138 to 8147 flops (0.11%),
+                            1317 lockup latches, limit 2%
+   PASS  slice_utilization  51.7%, target 52 +- 2 points
+   PASS  clock_tree         slice slow 276.0 ps mean, 58.4 ps skew; slice fast 164.2 ps mean, 35.7 ps skew;
+                            top slow 623.2 ps mean, 269.1 ps skew; top fast 396.8 ps mean, 156.9 ps skew
+
+``signoff run signoff/macsec_slice.toml --release -j 4`` on the release build, run from a clone of ``dcebca8`` inside the project's folder whose ``build`` links to the release build (so that ``lock`` is compared):
+
+.. code-block:: text
+
+   SIGNOFF PASS macsec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Not finished when the session stopped, and so with no result: the project's ``ir_drop`` and ``flat_timing`` checks of the release run, its five netlist simulations, ``make handoff``, and ``signoff run signoff/macsec_top.toml --release``.
+Release 1.0 was not made.
