@@ -52,6 +52,7 @@ The project's checks, as far as they had run when this record was written:
    PASS  slice_utilization  51.7%, target 52 +- 2 points
    PASS  clock_tree         slice slow 276.0 ps mean, 58.4 ps skew; slice fast 164.2 ps mean, 35.7 ps skew;
                             top slow 623.2 ps mean, 269.1 ps skew; top fast 396.8 ps mean, 156.9 ps skew
+   FAIL  ir_drop            slice VSS 0.55% over its share of 0.5%
 
 ``signoff run signoff/macsec_slice.toml --release -j 4`` on the release build, run from a clone of ``dcebca8`` inside the project's folder whose ``build`` links to the release build (so that ``lock`` is compared):
 
@@ -59,5 +60,5 @@ The project's checks, as far as they had run when this record was written:
 
    SIGNOFF PASS macsec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not finished when the session stopped, and so with no result: the project's ``ir_drop`` and ``flat_timing`` checks of the release run, its five netlist simulations, ``make handoff``, and ``signoff run signoff/macsec_top.toml --release``.
+Not finished when the session stopped, and so with no result: the project's ``flat_timing`` check of the release run, its five netlist simulations, ``make handoff``, and ``signoff run signoff/macsec_top.toml --release``.
 Release 1.0 was not made.
