@@ -60,5 +60,37 @@ The project's checks, as far as they had run when this record was written:
 
    SIGNOFF PASS macsec_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Not finished when the session stopped, and so with no result: the project's ``flat_timing`` check of the release run, its five netlist simulations, ``make handoff``, and ``signoff run signoff/macsec_top.toml --release``.
-Release 1.0 was not made.
+When the session stopped, the project's ``flat_timing`` check, the five netlist simulations, ``make handoff`` and ``signoff run signoff/macsec_top.toml --release`` had not finished.
+
+Resumed steps
+-------------
+
+The next session ran the steps that had not finished on the same build, each as the command that ``make signoff`` gives it (its log in ``build/checks/logs``), and not as one uninterrupted ``make signoff``:
+
+.. code-block:: text
+
+   FAIL  flat_timing       func: setup -10.7 ps at slow (dout4_credit into slice 4's dout_credit port register,
+                           TNS -46.0 ps), hold -3.4 ps at fast (pnrsp_pn[423] into slice 6's u_rob.land_pn[39],
+                           TNS -12.2 ps); bist and tap the same; capture setup -10.5 ps; shift hold -3.4 ps
+   PASS  sim-shift-slice   8 chains of 919 to 920 flops, 1,016 cycles (37 s)
+   PASS  sim-shift-top     8 chains of 8,138 to 8,147 flops, 8,243 cycles at 10 ns (1,677 s)
+   PASS  sim-bist-slice    6 macros, fail bits 000000, done after 5,383 edges (39 s)
+   PASS  sim-bist-top      48 macros through the TAP, none failing, done after 7,320 edges (913 s)
+   PASS  sim-four-state    slice and top
+
+The release build's flat figures are about half those of the main build (setup -21.4 ps, hold -10.7 ps, checks-pass4), whose slice came out of a stage-by-stage build with a different ECO.
+
+``make handoff`` passed in about 11.5 minutes:
+
+.. code-block:: text
+
+   slice  14 views, 267.0 MB; 853 port bits; abstract 120.96 um square, VDD and VSS on M6, 23 pins each;
+          Liberty mean clock-to-output slow 416.4 ps, typical 299.3 ps, fast 233.0 ps, all 3 equal to the
+          views that the top reads
+   top    15 views, 577.4 MB; 3,641 port bits, 31,971 cells; abstract 524.16 x 315.36 um, VDD and VSS on
+          M8 (63) and M9 (105), 297 bump feed points, obstructions M1 to M7; Liberty mean clock-to-output
+          slow 777.6 ps, typical 585.0 ps, fast 475.7 ps; 5 modes; 36,731 nets
+
+``signoff run signoff/macsec_top.toml --release -j 8`` had passed ``lock``, ``design``, ``bench``, ``size``, ``structure``, ``coverage``, ``mutants`` (survivor 4, as listed), ``drc`` (340 windows, 2,945 s) and ``ir`` when the machine was shut down, and ``make handoff-compare`` was running; neither has a result.
+The machine was replaced, and the release build went with it.
+Release 1.0 was not made from this run; release-2 builds the same flow again from a clean checkout.
