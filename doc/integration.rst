@@ -6,8 +6,9 @@ It holds eight placements of the hardened slice ``macsec_slice`` in two rows of 
 The block takes one descriptor per cycle on each of its eight input links from the egress pipeline and gives one per cycle on each of its eight output links to the crypto engines.
 Ports and transfers are specified in Interface, and test access in Test access.
 
-The block is not signed off.
-The figures on this page come from the runs named beside them; some are from earlier passes or from stages before routing, where the third pass's routed data were not measured again.
+Both levels pass sign-off in the release run, release-2, the slice in 29 checks and the top in 30, while the items under Open items remain open.
+The figures on this page come from the runs named beside them, and those of the clock tree, power and static drop are release-2's.
+Some of the others are from earlier passes, where the release's data were not measured again.
 Each such figure stands once on this page, in the table that names its run.
 
 Placement
@@ -96,25 +97,39 @@ The block has no generated or divided clock at its pins.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The table gives the mean clock arrival at the block's registers, counted from the ``clk`` pin.
-The tree-stage figure of the second pass is approximate and was read at the slow corner only.
-The port budgets below count from that arrival, so the chip's tree must deliver ``clk`` to the block's pin earlier than to the neighbouring registers of the egress pipeline and the crypto engines by that much.
+The table gives the mean clock arrival at the block's registers, counted from the ``clk`` pin, on release-2's routed top and slice.
+Sign-off's port budgets count from the mean arrival at the top's own registers, so the chip's tree must deliver ``clk`` to the block's pin earlier than to the neighbouring registers of the egress pipeline and the crypto engines by that much.
 
 =================================================  ========  ========  ========  =================================
 Figure (ps)                                        Slow      Typical   Fast      Run
 =================================================  ========  ========  ========  =================================
-top's own registers, mean                          505.4     390.8     326.6     top-route-1, first pass, routed
-slices' registers, mean                            619.5     490.0     415.9     top-route-1, first pass, routed
-skew over all registers                            250.7     151.6     123.3     top-route-1, first pass, routed
-slice's own registers from its pin, mean           269.3     199.2     159.4     slice-signoff-3, second pass
-top's registers, mean, at the tree stage           618                           top-cts-3, second pass, not
-                                                                                 routed
+top's own registers, mean                          612.6     461.7     375.8     release-2, the flow's final
+                                                                                 timing
+slices' registers, mean                            609.8     470.1     393.9     release-2, the flow's final
+                                                                                 timing
+slices' registers against the top's own, mean      -2.9      +8.4      +18.2     release-2, the flow's final
+                                                                                 timing
+top's own registers, mean, in sign-off             613.0     462.1     376.2     release-2, the top's sign-off
+skew over all registers                            269.1               156.9     release-2, the project's
+                                                                                 clock-tree check
+slice's own registers from its pin, mean           276.0     204.0     164.2     release-2, the slice's sign-off
+``tck`` at the TAP's registers, mean               145.7     106.5     84.5      release-2, the top's sign-off
+slices against the top's own, tree stage           -7.3                +16.5     release-2, end of the balance
+                                                                                 loop
+slices against the top's own, tree stage           -7.7                +15.8     release-2, after the stage's
+                                                                                 repair
+slices against the top's own, tree stage           -4.3                +1.4      top-cts-9, after the stage's
+                                                                                 repair, trial
 =================================================  ========  ========  ========  =================================
 
-In the first pass the slices' registers sat 114, 99 and 89 ps after the top's own, because the top was balanced to the slice's estimated insertion.
-The second pass balances to the routed slice, and the offset read -14.6 ps (slow) and +16.8 ps (fast) at global route (top-route-3).
-The third pass's tree, measured at global route, is given in Specification, Clocking (top-cts-4).
-``tck``'s insertion to the TAP was not reported.
+The flow's final timing reads the routed top with the routed slice's views, which give the slice's insertion as 245.6 ps at slow, and adds that insertion to the arrival at each slice's clock pin.
+The slice's own mean in sign-off is 30.4 ps later.
+The project's clock-tree check times both levels flat on sign-off's netlists and parasitics, so it puts every slice's registers 0.2 to 19.8 ps (slow) and 13.7 to 29.0 ps (fast) after the top's own, within its bound of 44.4 ps.
+It reads the slow and fast corners only.
+
+The tree stage balances the top's registers to the slice's views with delay buffers on the register side, and release-2's balance loop put in six of them.
+The offset grows from slow to fast because the stage closes a gap of 136 ps at slow, which keeps 0.74 of its size at fast, with buffers that keep 0.6 of their delay (top-cts-9).
+The trial of top-cts-9 balances each corner on its own, but it was not routed and is not in the flow.
 
 Resets
 ------
@@ -191,37 +206,42 @@ Power
 =====================================  ==============  ==============  ==================================================
 Item                                   Workload        1.25 times      Source
 =====================================  ==============  ==============  ==================================================
-one slice                              48.1 mW         60.1 mW         sign-off's power at the typical corner on
-                                                                       ``test=workload``, second pass (slice-signoff-3,
-                                                                       slice-ir-2)
-of which its six memories              40.2 mW                         Liberty power and the specification's 1.5 mW
-                                                                       each (slice-signoff-3)
-eight slices                           385 mW          481 mW          eight times the slice
-top's own cells                        36.5 mW                         the flow's estimate at the typical corner with
-                                                                       the timer's default activity, first pass
-                                                                       (top-route-1)
-whole block                            about 421 mW    about 527 mW    sum of the two rows above, estimate
+one slice                              49.05 mW        61.3 mW         the slice's sign-off at the typical corner on
+                                                                       ``test=workload`` in ``func`` (release-2)
+of which its six memories              40.19 mW                        Liberty power and the specification's 1.5 mW
+                                                                       each (release-2)
+eight slices                           392.4 mW        490.5 mW        the top's sign-off, which counts each slice
+                                                                       with the 49.05 mW of the slice's own run
+                                                                       (release-2)
+top's own cells                        11.5 mW         14.3 mW         the whole block less the eight slices
+whole block                            403.9 mW        504.9 mW        the top's sign-off at the typical corner on
+                                                                       ``test=workload`` in ``func`` (release-2)
 =====================================  ==============  ==============  ==================================================
 
-The top's own power at the workload has not been measured, because sign-off's power check has not run on the top.
-The top's grid is sized for the slice's signed-off 48.1 mW (top-ir-2).
+Sign-off leaves glitch power out, because its activity comes from a simulation without cell delays, and counts the memories only with their Liberty power and the specification's 1.5 mW each, so these figures are estimates.
+The top's grid is sized for the slice's 48.1 mW of the second pass (top-ir-2), and the flow's analysis of the top draws 486 mW at 1.25 times, about 4% below 1.25 times release-2's whole block.
 
 =========  ===============================  ===========================  ============================================
 Level      Static drop                      Limit                        Run
 =========  ===============================  ===========================  ============================================
-slice      0.78% (VSS), 0.66% (VDD) at      0.4% at the workload's       slice-signoff-3 (sign-off)
+slice      0.28% (VDD), 0.24% (VSS) at      0.4% at the workload's       release-2, sign-off
            the workload's power             power
-slice      1.01% (VDD), 1.02% (VSS) at      0.5% at 1.25 times           top-ir-2, the project's check on the second
-           1.25 times                                                    pass's slice
-slice      0.22% (VDD), 0.23% (VSS) at      0.4% at the workload's       slice-ir-2, the third pass's grid in an
-           the workload's power             power                        estimate with OpenROAD's analysis, no check
-top        1.81% at 1.25 times the          2.5% at 1.25 times, 2.0%     top-ir-2, OpenROAD's own analysis on scratch
-           workload's power, 1.83% with     in the flow's sizing         copies of the second pass's top, estimate
-           the placed top's cells
+slice      0.41% (VDD), 0.55% (VSS) at      0.5% at 1.25 times           release-2, the project's IR check, which
+           1.25 times                                                    fails on VSS
+slice      0.32% (VDD), 0.30% (VSS) at      0.5% at 1.25 times           slice-ir-3, the project's IR check on a
+           1.25 times                                                    trial slice with a core M6 pitch of 2.7 um,
+                                                                         which passes
+top        0.49% (VDD), 0.375% (VSS) at     2.0% at the workload's       release-2, sign-off
+           the workload's power             power
+top        1.83% (VDD), 1.80% (VSS) at      2.5% at 1.25 times           release-2, the flow's analysis of the placed
+           1.25 times                                                    top, which the project's IR check reads
+both       2.24% (VDD), 2.35% (VSS) at      3.0% at 1.25 times           release-2, the project's IR check
+           1.25 times
 =========  ===============================  ===========================  ============================================
 
-The drops of the two levels add, and the specification's limit for both is 3% at 1.25 times full-rate power (Specification, Power grid).
-The project's check adds them to 2.82% on each rail and fails on the slice's share (top-ir-2).
+The drops of the two levels add, and the specification splits its limit of 3% at 1.25 times full-rate power between them (Specification, Power grid).
+A top built on the trial slice of slice-ir-3 fails sign-off by 1.3 ps of setup on ``dout5_credit``, because its tree stage left the slices later against the top's registers at both corners, and on one slew of 360 ps on a net that a slice's output drives.
+The release therefore keeps the core M6 pitch of 5.4 um.
 
 Views
 -----
@@ -266,21 +286,22 @@ Timing at the block's boundary
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``flat_timing``                     Flat timing of both levels reads setup -21.4 ps at slow on ``dout_credit`` into the
-                                    slices' port registers and hold -10.7 ps at fast from the top's ``pnrsp_pn`` registers
-                                    into slice 6's reorder buffer, in every at-speed mode; sign-off on the slice's views meets
-                                    both (checks-pass3). The slice's Liberty views carry no OCV derate on the slice's own
-                                    clock and input paths (``write_timing_model`` leaves it out), so a top that integrates
-                                    them should time the checks at the slice's inputs with about 20 ps more setup and 13 ps
-                                    more hold uncertainty at the slices' clock pins; a trial ECO that did so read flat hold
-                                    +2.1 ps and setup -5.4 ps on ``dout_credit`` alone, and sign-off then missed hold there
-                                    by 6.4 ps (top-eco-ocv-1, not taken into the flow).
+``flat_timing``                     Flat timing of both levels' final netlists and parasitics reads setup -10.7 ps at slow on
+                                    ``dout4_credit`` into slice 4's port register and hold -3.4 ps at fast from the top's
+                                    ``pnrsp_pn`` registers into slice 6's reorder buffer (release-1, release-2). Sign-off on
+                                    the slice's views meets both. The views carry no OCV derate on the slice's own clock and
+                                    input paths, and the slices' registers sit off the top's own by different amounts at the
+                                    two corners, so the window of ``dout_credit`` is narrower in flat timing than on the
+                                    views. An ECO with 20 ps more setup and 13 ps more hold uncertainty at the slices' clock
+                                    pins read flat hold +2.1 ps and setup -5.4 ps, and sign-off then missed hold by 6.4 ps
+                                    (top-eco-ocv-1). An ECO that raised only the hold uncertainty, and gave the descriptor
+                                    ports the same amount as minimum input delay, read flat hold +0.6 ps with sign-off's slack
+                                    passing, and left the setup miss as it was (top-eco-ocv-2). A tree stage that balances
+                                    each corner on its own narrowed the difference between the corners (Insertion delay), but
+                                    it was not routed (top-cts-9). None of the three is in the release.
 ``slice_input_window``              ``dout_credit`` comes straight from the top's ports and needs two SLVT buffers at each
                                     slice pin to meet hold at fast and setup at slow (top-eco-1); its window rests on the
                                     slices' cross-corner offset.
-``top_timing``                      Met in sign-off in every mode (setup 0.0 ps at SS on lockup latches at their borrowing
-                                    limit, hold +2.1 ps at FF, top-signoff-2); listed for the flat timing and until a clean-
-                                    checkout run.
 ==================================  ==========================================================================================
 
 Clocks
@@ -289,9 +310,11 @@ Clocks
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``clock_tree``                      The slices' registers sit +7.7 ps (slow) and +30.1 ps (fast) off the top's own on the
-                                    routed top (top-eco-1), within the 44.4 ps bound of the project's check (checks-pass3).
-                                    The TAP's registers on ``clk`` spread from about 400 to 770 ps at slow.
+``clock_tree``                      The project's clock-tree check passes on release-2. On the routed top the slices'
+                                    registers sit 21.1 ps later against the top's own at fast than at slow (Insertion delay),
+                                    which leaves the slices' ``dout_credit`` pins a narrow window. The TAP's registers on
+                                    ``clk`` spread from about 400 to 770 ps at slow, because its data-register bits lie along
+                                    the spine.
 ==================================  ==========================================================================================
 
 Power and static drop
@@ -300,9 +323,11 @@ Power and static drop
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``ir_drop_levels``                  The project's check at 1.25 times reads the slice's VSS share at 0.55% against 0.5% in
-                                    OpenROAD's analysis; sign-off reads the slice at 0.28% and 0.24% and the top at 0.49% at
-                                    the workload (checks-pass3, slice-signoff-4, top-signoff-2).
+``ir_drop_levels``                  The project's check at 1.25 times fails on the slice's VSS share in release-2, while
+                                    sign-off passes both levels at the workload (Power). The check feeds the slice where the
+                                    top's M7 straps cross its M6 pins, and the slice's M6 pitch leaves the current of the
+                                    reorder buffer's memories a long way to the nearest feed. The difference between VDD and
+                                    VSS was not explained. The trial of a finer M6 pitch (slice-ir-3) is given under Power.
 ==================================  ==========================================================================================
 
 Test
@@ -311,8 +336,6 @@ Test
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``scan_chains``                     Chains balanced within 0.11% at both levels and every top chain shifts through on the
-                                    final netlists (checks-pass3); listed until a clean-checkout run.
 ``trst_release_rule``               The ``trst_n`` crossing rests on IEEE 1149.1's release rule, which Interface does not
                                     state.
 ``bist_status_reconvergence``       A BIST_STATUS capture can read busy and done both low for one ``tck`` cycle.

@@ -266,13 +266,13 @@ The netlist simulations run the final netlists in Icarus Verilog with the kit's 
 =======================  ==============================================  ==================================================  =================
 Simulation               Netlists                                        Result                                              Run
 =======================  ==============================================  ==================================================  =================
-``sim-shift-slice``      release run's final slice                       pass, 8 chains of 919 to 920 flops, 1,016 cycles    release-1
-``sim-shift-top``        release run's final top and slice               pass, 8 chains of 8,138 to 8,147 flops, 8,243       release-1
+``sim-shift-slice``      release run's final slice                       pass, 8 chains of 919 to 920 flops, 1,016 cycles    release-1 and 2
+``sim-shift-top``        release run's final top and slice               pass, 8 chains of 8,138 to 8,147 flops, 8,243       release-1 and 2
                                                                          cycles at 10 ns
-``sim-bist-slice``       release run's final slice                       pass, fail bits 000000, done after 5,383 edges      release-1
-``sim-bist-top``         release run's final top and slice               pass, 48 macros read through the TAP, none          release-1
+``sim-bist-slice``       release run's final slice                       pass, fail bits 000000, done after 5,383 edges      release-1 and 2
+``sim-bist-top``         release run's final top and slice               pass, 48 macros read through the TAP, none          release-1 and 2
                                                                          failing, done after 7,320 edges
-``sim-four-state``       release run's final top and slice               pass at both levels                                 release-1
+``sim-four-state``       release run's final top and slice               pass at both levels                                 release-1 and 2
 ``sim-shift-slice``      second-pass slice with its ECO                  pass, 8 chains of 898 to 899 flops                  netsim-slice-2
 ``sim-bist-slice``       second-pass slice with its ECO                  pass, fail bits 000000, ``bist_done`` 5,383 cycles  netsim-slice-2
                                                                          after ``bist_run``

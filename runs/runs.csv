@@ -68,3 +68,8 @@ top-eco-ocv-1,macsec_top,eco,,,,,0,,
 checks-pass4,both,checks,-21.4,-116.3,-10.7,,,,
 release-1,macsec_slice,signoff,20.7,0,5.2,0,0,4612.8,20382
 release-1,macsec_top,signoff,0.0,0,6.0,0,0,4996.9,31963
+slice-ir-3,macsec_slice,signoff,20.1,0,4.3,0,0,4607.9,20382
+top-eco-ocv-2,macsec_top,eco,,,,,0,,
+top-cts-9,macsec_top,route_global,0.0,0,10.0,0,,,
+release-2,macsec_slice,signoff,20.7,0,5.2,0,0,4612.8,20382
+release-2,macsec_top,signoff,0.0,0,6.0,0,0,4996.9,31963
