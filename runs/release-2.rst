@@ -1,7 +1,7 @@
 release-2
 =========
 
-The release run, built again after the machine that held release-1's build was replaced: a clean clone of commit ``f4fbe70`` into ``/work/release2``, inside the project's folder so that ``lock`` is compared, with ``build/`` linked to an empty cache folder.
+The release run, built again after the machine that held release-1's build was replaced: a clean clone of commit ``f4fbe70`` into a folder of its own inside the project's folder so that ``lock`` is compared, with ``build/`` linked to an empty cache folder.
 The flow's inputs are those of ``9128ca4``, from which release-1 was built; ``f4fbe70`` differs from it only in the pending list, the records and the README.
 To fit the session, the steps of ``make signoff`` were run as their own make targets and ``signoff`` commands, side by side where their inputs allowed, and not by one ``make signoff``; each used the thread counts that ``make signoff THREADS=4 CHECK_THREADS=8`` gives it (4 for the flow's stages, 8 for detailed routing and the ECO).
 The sign-off step of each level was the ``--release`` run itself, written to the folder that ``make signoff`` uses, so the project's checks read its results.
