@@ -42,7 +42,7 @@ check-ir-drop:
 	  openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) scripts/check_ir_drop.tcl
 
 check-flat-timing:
-	$(PYTHON) scripts/check_flat_timing.py --threads $(CHECK_THREADS) --work $(CHECKS)/flat \
+	$(PYTHON) scripts/check_flat_timing.py --threads $(CHECK_THREADS) --jobs 2 --work $(CHECKS)/flat \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) --spef '.=$(CHECK_TOP_SPEF)' $(CHECK_SLICE_SPEFS)
 
 .PHONY: signoff signoff-checks

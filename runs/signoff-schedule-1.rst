@@ -48,3 +48,6 @@ Three more runs of the stand-ins checked the failures:
 
 Not checked: no tool ran, so the wall times are release-2's figures with the slice's tree stage (10 min), the top's synthesis, the top's IR run and the checks other than flat timing assumed.
 The memory of the sign-off runs, the hand-off and the simulations side by side was not measured; only the two routers (about 15 and 19 GB) are known, and they never run together.
+
+A second version runs every step even when an input step failed (its log names the failed step), moves the clock tree check to the end of the hand-off lane, and runs the flat timing check after the top's sign-off with two sessions of 4 threads at once (``--jobs 2``), taken as 25 minutes.
+With ``slice_layout``'s stand-in failing, every later step ran and the run closed ``20 passed, 1 failed`` in 51 s at a fifth of the scale above (0.2 s a minute), so the longest chain is about 4 h 15 min at full scale.

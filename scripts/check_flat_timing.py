@@ -1,4 +1,5 @@
 import argparse
+import concurrent.futures
 import os
 import re
 import subprocess
@@ -234,32 +235,34 @@ def main():
     parser.add_argument("--corners", nargs="+", default=CORNERS)
     parser.add_argument("--work", default="build/checks/flat")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=1, help="sessions at once, each with --threads")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
 
     rows = []
     failures = []
     inputs = set()
-    for mode in args.modes:
-        for corner in args.corners:
-            figures, detail = run(args, mode, corner)
-            rows.append((mode, corner, figures))
-            if figures is None:
-                if detail not in failures:
-                    failures.append(detail if detail.startswith("missing") else f"{mode} {corner}: {detail}")
-                continue
-            inputs.add(detail)
-            for side, label in (("max", "setup"), ("min", "hold")):
-                if figures[side][0] < 0:
-                    failures.append(f"{mode} {corner} {label} {figures[side][0]:.1f} ps")
-            unresolved, unannotated, _ = figures["annotation"]
-            if unresolved:
-                failures.append(f"{mode} {corner} {unresolved} SPEF names not found")
-            if unannotated and not args.no_parasitics:
-                failures.append(f"{mode} {corner} {unannotated} loaded drivers without parasitics")
-            for label, (setup, hold) in figures["ports"].items():
-                if setup == "none" or hold == "none":
-                    failures.append(f"{mode} {corner} no path on {label}")
+    sessions = [(mode, corner) for mode in args.modes for corner in args.corners]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        results = list(pool.map(lambda session: run(args, *session), sessions))
+    for (mode, corner), (figures, detail) in zip(sessions, results):
+        rows.append((mode, corner, figures))
+        if figures is None:
+            if detail not in failures:
+                failures.append(detail if detail.startswith("missing") else f"{mode} {corner}: {detail}")
+            continue
+        inputs.add(detail)
+        for side, label in (("max", "setup"), ("min", "hold")):
+            if figures[side][0] < 0:
+                failures.append(f"{mode} {corner} {label} {figures[side][0]:.1f} ps")
+        unresolved, unannotated, _ = figures["annotation"]
+        if unresolved:
+            failures.append(f"{mode} {corner} {unresolved} SPEF names not found")
+        if unannotated and not args.no_parasitics:
+            failures.append(f"{mode} {corner} {unannotated} loaded drivers without parasitics")
+        for label, (setup, hold) in figures["ports"].items():
+            if setup == "none" or hold == "none":
+                failures.append(f"{mode} {corner} no path on {label}")
 
     print(f"{'mode':<8} {'corner':<6} {'setup WNS':>10} {'TNS':>10} {'hold WNS':>10} {'TNS':>10} {'SPEF miss':>9} {'no RC':>6} {'part RC':>8}")
     for mode, corner, figures in rows:

@@ -14,8 +14,8 @@ max() {
 }
 
 # Threads at once are first each level's layout beside the other level's lighter steps, then the
-# top's sign-off, or two checks after it, beside the lane of checks and hand-off and three
-# simulations of one thread each.
+# top's sign-off, or the flat timing's two sessions after it, beside the lane of checks and
+# hand-off and three simulations of one thread each.
 layout_threads=$(max "$THREADS" "$ROUTE_THREADS")
 first=$((layout_threads + $(max "$THREADS" "$SIGNOFF_SLICE_THREADS" "$CHECK_THREADS")))
 second=$(($(max "$SIGNOFF_TOP_THREADS" $((2 * CHECK_THREADS))) + $(max "$THREADS" "$CHECK_THREADS") + 3))
@@ -54,8 +54,8 @@ release() {
   run signoff run "$1" --release -j "$2" --out "$3" && tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
-# A step waits for the steps named as its inputs and is reported FAIL without running when one
-# of them failed, so that no later make repeats a failed layout stage.
+# A step waits for the steps named as its inputs and runs even when one of them failed, so that
+# it fails on its own missing input or gives what it can. Its log then names the failed input.
 step() {
   local name=$1 threads=$2 inputs=$3 input failed= start end result line
   local log=$work/logs/$name.log
@@ -69,9 +69,11 @@ step() {
 
   start=$(date +%s)
   if [ -n "$failed" ]; then
-    echo "not run, input step failed:$failed" > "$log"
-    result=FAIL
-  elif "$@" > "$log" 2>&1 < /dev/null; then
+    echo "input step failed:$failed" > "$log"
+  else
+    : > "$log"
+  fi
+  if "$@" >> "$log" 2>&1 < /dev/null; then
     result=PASS
   else
     result=FAIL
@@ -119,9 +121,7 @@ wait
 (
   step signoff_top "$SIGNOFF_TOP_THREADS" slice_layout,top_layout \
     release signoff/macsec_top.toml "$SIGNOFF_TOP_THREADS" "$SIGNOFF_TOP_OUT"
-  step clock_tree "$CHECK_THREADS" slice_layout,top_layout target check-clock-tree &
-  step flat_timing "$CHECK_THREADS" slice_layout,top_layout target check-flat-timing
-  wait
+  step flat_timing $((2 * CHECK_THREADS)) slice_layout,top_layout,signoff_top target check-flat-timing
 ) &
 (
   step top_ir "$THREADS" top_route_global target top-ir
@@ -130,6 +130,7 @@ wait
   step scan_chains "$CHECK_THREADS" slice_layout,top_layout target check-scan-chains
   step handoff "$THREADS" slice_layout,top_layout target handoff
   step handoff_compare "$THREADS" handoff target handoff-compare
+  step clock_tree "$CHECK_THREADS" slice_layout,top_layout,signoff_top target check-clock-tree
 ) &
 step sim-shift-top 1 slice_layout,top_layout target sim-shift-top &
 step sim-bist-top 1 slice_layout,top_layout target sim-bist-top &
