@@ -63,7 +63,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=contended",
+      "+test=contended,schedule",
       "+test=shared_sa",
       "+test=credit_starve",
       "+test=config",

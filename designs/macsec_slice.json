@@ -52,7 +52,7 @@
     "instance": "dut.u_slice_0",
     "plusargs": [
       "+test=workload",
-      "+test=contended",
+      "+test=contended,schedule",
       "+test=shared_sa",
       "+test=credit_starve",
       "+test=config",

@@ -341,7 +341,5 @@ Item                                Figure
 ``bist_status_reconvergence``       A BIST_STATUS capture can read busy and done both low for one ``tck`` cycle.
 ``bist_rerequest``                  Found by reading the RTL, untested: a BIST request raised again during a running march
                                     reports that march's result.
-``mutant_survivors``                Slice survivors 8 and 19 and top survivor 4 need a stated figure or a cycle-exact
-                                    reference; slice 108 is equivalent.
 ==================================  ==========================================================================================
 

@@ -181,7 +181,7 @@ Reset
 -----
 
 ``rst_n`` low for at least 8 ``clk`` cycles resets the core: every slice, the crossbar, the configuration path and the BIST control.
-After ``rst_n`` rises, each slice writes every SecY map entry and secure channel entry invalid (all zeros) and every PN entry exhausted (all ones), which takes about 300 cycles, and only then raises ``din<s>_ready``.
+After ``rst_n`` rises, each slice writes every SecY map entry and secure channel entry invalid (all zeros) and every PN entry exhausted (all ones), and only then raises ``din<s>_ready``, after the fixed number of cycles given in Specification (Clear after a core reset).
 A core reset alone leaves the TAP as it was, and a request for BIST that is pending when the core leaves reset is not started until the TAP has withdrawn and raised it again.
 
 ``trst_n`` low resets the TAP alone: its controller to Test-Logic-Reset, its instruction to IDCODE and its BIST request to 0.

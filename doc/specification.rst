@@ -70,8 +70,7 @@ Edge  Where        Stage
 ====  ===========  ===========================================================================================
 
 The issue choice is registered one cycle ahead of ``pnreq_*`` to keep the 64-entry oldest-first search out of the credit loop.
-The choice prefers the oldest waiting entry whose bank keeps a spare credit after this cycle's request, and otherwise takes the oldest waiting entry, which is sent when a credit arrives by the next edge and is held until then.
-Entries of one bank therefore still leave in age order, and one slice can send one request per cycle to one bank.
+Its rule is given under Reorder buffer (Issue choice).
 
 The lookup pipeline does not stall between edges 1 and 4, because an SRAM's output cannot be held.
 Stalls are taken at ``din_ready``, and the reasons for a low ``din_ready`` are listed in Interface.
@@ -130,6 +129,29 @@ In its second cycle the second pass runs the same arbiters over the sources and 
 It runs beside the first pass of the next match, and the requests of both passes go to the banks together at edge 8.
 Both pointers move past the matched partner only on first-pass matches, as in iSLIP, so no queue waits without bound.
 A bank serves at most one request per match and a slice receives at most one response per match.
+
+Every arbiter has a pointer and picks the first requester at or after it, counting upward from the pointer and from 7 on to 0.
+An arbiter with at least one requester always picks exactly one.
+All pointers are 0 after reset.
+A first-pass match moves the bank's grant pointer to one past the matched source and the source's accept pointer to one past the matched bank.
+The second pass uses the same pointers, so a source that two banks grant in the second pass takes the first of them at or after its accept pointer.
+For example, after source 3's last first-pass match took bank 3, its pointer stands on bank 4, and it takes bank 4 when banks 3 and 4 both grant it.
+
+The passes take part as follows, for the queue of source ``s`` and bank ``b``.
+
+=============  ==========================================================================================
+Pass           The queue requests its bank when
+=============  ==========================================================================================
+first          it holds an entry that no earlier pass took, or its request is in the input register,
+               and ``b`` is not blocked for a PN write
+second         it holds an entry that no earlier pass took, not counting the input register, and in the
+               first pass of the same match no bank granted ``s``, and ``b`` was neither matched nor
+               blocked
+=============  ==========================================================================================
+
+A queue gives its oldest entry to a match, which is the entry in the input register when nothing else is stored.
+The top's request register toward the bank is loaded with it at the edge that ends the second pass, whichever pass took it.
+The pop raises ``pnreq_credit[b]`` of source ``s`` for the one cycle after the pass.
 
 The two passes that run in one cycle never take the same queue.
 A bank that the first pass left unmatched had granted an earlier source that accepted another bank, and that source still requests the bank from the same pointer in the next first pass.
@@ -218,14 +240,45 @@ The identity register reports the built depth.
 Fields that can be derived at release are not stored: the TCI from the flags and AN, the short length and the secure length from the length and the SC bit, and ``seq`` from the link's own counter.
 The entry registers, their write decode and the 64-to-1 multiplexer that reads them at the head are most of the area that the depth moves.
 
-An entry that needs a PN waits to issue.
-Each cycle the slice sends the oldest waiting entry whose bank has a credit, so a busy bank does not stop the stream, and entries of one bank leave in age order.
-The entry allocated at edge 4 is the youngest, so it is chosen at once only when no older entry can issue.
+An entry that needs a PN waits to issue, and its request is sent by the issue choice below, so a busy bank does not stop the stream.
+
+Issue choice
+~~~~~~~~~~~~
+
+The slice counts credits for each bank.
+In a cycle, the credits available for bank ``b`` are 4, less the requests to ``b`` loaded into ``pnreq_*`` at earlier edges, plus the cycles before this one in which ``pnreq_credit[b]`` was high.
+A pulse of ``pnreq_credit`` therefore counts from the cycle after it.
+
+One entry at a time is the chosen entry, held in a register.
+It is sent in a cycle in which its bank has a credit available, and ``pnreq_*`` is loaded with it at the edge that ends the cycle.
+A bank keeps a spare credit in a cycle when at least two of its credits are left after the cycle's request, that is, when its available credits less one for a request sent to it in this cycle are 2 or more.
+The rule is the same for every bank, bank 0 included.
+An entry is sure in a cycle when, in the cycle before, it was waiting and not chosen, or was being allocated, and its bank kept a spare credit.
+
+At each edge the choice for the next cycle is loaded by the first of these rules that applies.
+
+1. The chosen entry found no credit and no entry other than it is sure: it stays chosen.
+2. Some entry other than the chosen one is sure: the oldest such entry.
+3. Some entry other than the chosen one waits: the oldest such entry.
+4. The entry being allocated needs a PN: that entry.
+5. Otherwise no entry is chosen.
+
+A sure entry always finds a credit, because its bank held two after the request that was chosen before it.
+A slice therefore loses a request slot only when no entry was sure, and a chosen entry that finds no credit is kept until a credit arrives or another entry is sure.
+Entries of one bank leave in age order, and one slice can send one request per cycle to one bank.
 
 Entries are released in allocation order.
 The head entry leaves when it is complete and the slice holds a link credit.
 The SRAM words of the head and of the entry behind it are read ahead, so a descriptor leaves in the cycle after its PN lands and consecutive entries leave in consecutive cycles.
 An SRAM row is not read at the edge that writes it, since the model returns an unknown word for that case.
+
+For an entry that draws a PN, the release follows from the edge ``q`` at which the top's request register toward the bank is loaded with its request.
+The ``dout_*`` registers are loaded with it at edge ``q`` + 6 when the entry ahead of it was loaded at an earlier edge and the slice holds a link credit in the cycle before edge ``q`` + 6.
+Otherwise they are loaded at the first later edge at which both hold.
+The slice holds a link credit in a cycle when the descriptors loaded into ``dout_*`` since the reset are fewer than 8 plus the cycles before this one in which ``dout_credit`` was high.
+Together with the issue choice and the match (Crossbar), this fixes the edge at which every such descriptor leaves, and the testbench compares each release with it in every run.
+A configuration write in flight together with draws can block a bank or hold a taken descriptor, which the comparison does not follow, so it stops there until the next core reset.
+``test=schedule`` loads two slices with repeated bank patterns that share one bank, for each bank in turn, and then puts each slice in turn on its own bank and the next while the others draw banks at random.
 
 Configuration
 -------------
@@ -468,7 +521,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - Minimum length
      - Ports that refuse transfers
    * - ``rst_n``
-     - resets the slices, the crossbar's queues and credits, the configuration path and the BIST control, and drops the descriptors in flight, after which the slices clear their tables (about 300 cycles)
+     - resets the slices, the crossbar's queues and credits, the configuration path and the BIST control, and drops the descriptors in flight, after which the slices clear their tables (Clear after a core reset)
      - 8 ``clk`` cycles
      - ``din<s>`` (ready low until the clear ends), ``dout<s>`` (valid low, returned credits ignored, 8 credits held after reset)
    * - ``trst_n``
@@ -496,6 +549,26 @@ With both resets together each domain behaves as it would alone.
 The core leaves reset with the request low, or takes a high request as seen, so no BIST starts until the TAP raises the request again, whichever reset ends first.
 A request that rises within two ``clk`` cycles before the core leaves reset may be taken as new or as seen, and the outcome is free.
 A ``done`` or ``busy`` that falls at a core reset reaches the TAP two ``tck`` cycles later, and a capture in between may show the old value.
+
+Clear after a core reset
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clear has a fixed length.
+Edges are counted from the first rising edge of ``clk`` that samples ``rst_n`` high at the top's pin (edge 0), for a release that meets the synchronizer's setup time.
+``din<s>_ready`` of every slice is low up to edge 266 and rises at that edge, so the first descriptor can be transferred at edge 267.
+The reset reaches the slices through the synchronizer's two stages and the distribution register, so the slice's own ``rst_n`` pin is first sampled high at edge 3.
+
+===============================================================  =====
+Interval                                                         Edges
+===============================================================  =====
+``rst_n`` at the top's pin to the first transfer on ``din<s>``   267
+``rst_n`` at the slice's pin to the first transfer on ``din``    264
+writes of the 256-entry tables, within the slice's 264           256
+===============================================================  =====
+
+The clear holds only the input link.
+A slice's ``bist_idle`` stays low during the clear, so a BIST request that the TAP raises during it starts the march after the clear, and ``din<s>_ready`` then stays low for the run.
+Without such a request, ``din<s>_ready`` rises exactly at edge 266, and the testbench checks that after every core reset.
 
 Floorplan
 ---------

@@ -36,8 +36,8 @@ module macsec_tb;
   localparam int RESET_GRACE_EDGES = 4;
   localparam int CORE_RESET_EDGES = 8;
 
-  // the clear after a core reset writes all 256 entries of the one-port SecY map before din_ready may rise
-  localparam int CLEAR_MIN_EDGES = 256;
+  // din_ready is first high this many edges after the first edge that samples rst_n high, unless BIST holds it
+  localparam int CLEAR_EDGES = 267;
 
   // the request may take two tck edges to leave the TAP, then a synchronizer and the hold logic
   localparam int BIST_GRACE_TCK = 2;
@@ -59,6 +59,9 @@ module macsec_tb;
     bit xpn;
     int sa;
     longint accepted;
+    longint order;
+    bit draws;
+    bit write;
   } expect_t;
 
   string test_name;
@@ -173,6 +176,8 @@ module macsec_tb;
   bit finished;
   int errors;
   bit bist_ready_low;
+  bit request_level;
+  bit request_touched;
   bit bist_done_seen;
   longint bist_raised_edge;
   int bist_hold_errors;
@@ -197,6 +202,46 @@ module macsec_tb;
   bit tap_released;
   bit started;
 
+  // request schedule: the issue choice, the crossbar's match and the release, as the specification states them
+  localparam int RING = 1024;
+  bit schedule_valid;
+  int schedule_draws_open;
+  int schedule_writes_open;
+  longint schedule_order [SLICES];
+  bit schedule_now_valid [SLICES];
+  longint schedule_now_order [SLICES];
+  bit schedule_now_draws [SLICES];
+  int schedule_now_bank [SLICES];
+  bit pipe_valid [SLICES][3];
+  longint pipe_order [SLICES][3];
+  bit pipe_draws [SLICES][3];
+  int pipe_bank [SLICES][3];
+  longint waiting_q [SLICES][$];
+  int entry_bank [SLICES][RING];
+  bit entry_sure [SLICES][RING];
+  longint entry_popped [SLICES][RING];
+  longint entry_bankreq [SLICES][RING];
+  longint chosen [SLICES];
+  int issue_credits [SLICES][SLICES];
+  bit issue_back [SLICES][SLICES];
+  bit request_valid [SLICES];
+  int request_bank [SLICES];
+  longint request_order [SLICES];
+  bit arrival_valid [SLICES];
+  int arrival_bank [SLICES];
+  longint arrival_order [SLICES];
+  longint crosspoint_q [SLICES][SLICES][$];
+  bit crosspoint_credit [SLICES][SLICES];
+  int grant_pointer [SLICES];
+  int accept_pointer [SLICES];
+  bit source_open [SLICES];
+  bit bank_open [SLICES];
+  bit release_known [SLICES];
+  bit release_due [SLICES];
+  longint schedule_checked;
+  longint second_choices;
+  longint second_wrapped [SLICES];
+
   // variable loop bounds, so that Verilator does not unroll and copy the loop bodies
   int slice_count;
   int frames_each;
@@ -217,6 +262,8 @@ module macsec_tb;
       return;
     finished = 1;
     $display("SUMMARY test=%s seed=%0d: %s", current_test, seed, summary);
+    $display("SCHEDULE %0d cycles of the heads of the reorder buffers judged against the issue and match rules, %0d second-pass accepts among several banks",
+             schedule_checked, second_choices);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -291,6 +338,9 @@ module macsec_tb;
     for (int i = 0; i < 1024; i++)
       shared[i] = 0;
     rule_seen.delete();
+    schedule_draws_open = 0;
+    schedule_writes_open = 0;
+    schedule_reset();
   endfunction
 
   function automatic bit pn_exhausted(logic [63:0] next, bit xpn);
@@ -441,6 +491,7 @@ module macsec_tb;
       e = model_frame(s, d);
     e.word[92:89] = 4'(released[s]);
     e.accepted = edge_count;
+    e = schedule_take(s, e, d);
     taken_edge[s] = edge_count;
     released[s]++;
     accepted_total[s]++;
@@ -514,6 +565,8 @@ module macsec_tb;
       return;
     end
     e = expect_q[s].pop_front();
+    schedule_draws_open -= int'(e.draws);
+    schedule_writes_open -= int'(e.write);
     diff = (seen ^ e.word) & e.mask;
     if (diff !== '0)
       fail($sformatf("slice %0d output %0d (accepted at edge %0d):%s differ\n  expected %s\n  seen     %s",
@@ -527,6 +580,282 @@ module macsec_tb;
     if (file_q[s].size() != 0)
       check_file(s, seen);
     outputs_total[s]++;
+  endfunction
+
+  // request schedule
+
+  function automatic void schedule_reset();
+    schedule_valid = 1;
+    for (int s = 0; s < SLICES; s++) begin
+      schedule_now_valid[s] = 0;
+      for (int k = 0; k < 3; k++)
+        pipe_valid[s][k] = 0;
+      waiting_q[s].delete();
+      chosen[s] = -1;
+      request_valid[s] = 0;
+      arrival_valid[s] = 0;
+      grant_pointer[s] = 0;
+      accept_pointer[s] = 0;
+      source_open[s] = 0;
+      bank_open[s] = 0;
+      release_known[s] = 0;
+      release_due[s] = 0;
+      for (int b = 0; b < SLICES; b++) begin
+        issue_credits[s][b] = QUEUE_DEPTH;
+        issue_back[s][b] = 0;
+        crosspoint_q[s][b].delete();
+        crosspoint_credit[s][b] = 0;
+      end
+    end
+  endfunction
+
+  // Every descriptor is followed from its acceptance. A write broadcast while draws are in flight
+  // can block a bank or hold a taken descriptor, which the schedule leaves out, so it stops the
+  // comparison until the next core reset.
+  function automatic expect_t schedule_take(int s, expect_t e, logic [DIN_W-1:0] d);
+    e.order = schedule_order[s]++;
+    e.write = d[159] && d[158] && !e.word[286];
+    e.draws = d[159] ? !d[158] && d[157:156] == 2'(TABLE_PN) : !e.word[286];
+    if ((e.draws && schedule_writes_open != 0) || (e.write && schedule_draws_open != 0))
+      schedule_valid = 0;
+    schedule_draws_open += int'(e.draws);
+    schedule_writes_open += int'(e.write);
+    schedule_now_valid[s] = 1;
+    schedule_now_order[s] = e.order;
+    schedule_now_draws[s] = e.draws;
+    schedule_now_bank[s] = d[159] ? int'(d[148:146]) : e.sa % 8;
+    entry_popped[s][e.order % RING] = -1;
+    return e;
+  endfunction
+
+  function automatic int round_robin(bit [SLICES-1:0] request, int pointer);
+    for (int k = 0; k < SLICES; k++)
+      if (request[(pointer + k) % SLICES])
+        return (pointer + k) % SLICES;
+    return -1;
+  endfunction
+
+  function automatic void schedule_pop(int s, int b, longint bankreq, bit first);
+    longint order;
+    if (crosspoint_q[s][b].size() != 0)
+      order = crosspoint_q[s][b].pop_front();
+    else if (first && arrival_valid[s] && arrival_bank[s] == b) begin
+      order = arrival_order[s];
+      arrival_valid[s] = 0;
+    end
+    else begin
+      fail($sformatf("bench: schedule popped the empty queue of slice %0d to bank %0d", s, b));
+      return;
+    end
+    entry_popped[s][order % RING] = order;
+    entry_bankreq[s][order % RING] = bankreq;
+  endfunction
+
+  // one clk edge of the schedule, in the order of the registers it loads
+  function automatic void schedule_edge();
+    int grant_first [SLICES];
+    int accept_first [SLICES];
+    int grant_second [SLICES];
+    int accept_second [SLICES];
+    bit source_taken [SLICES];
+    bit bank_taken [SLICES];
+    bit popped [SLICES][SLICES];
+    bit [SLICES-1:0] request;
+    bit [SLICES-1:0] offer;
+    bit next_valid [SLICES];
+    int next_bank [SLICES];
+    longint next_order [SLICES];
+    int credit_next [SLICES];
+    bit spare [SLICES];
+    longint choice;
+    longint sure_first;
+    longint other_first;
+    longint entry;
+    int bank;
+    bit issue;
+
+    // first pass, over stored and arriving requests
+    for (int b = 0; b < SLICES; b++) begin
+      request = '0;
+      for (int s = 0; s < SLICES; s++)
+        request[s] = crosspoint_q[s][b].size() != 0 || (arrival_valid[s] && arrival_bank[s] == b);
+      grant_first[b] = round_robin(request, grant_pointer[b]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      offer = '0;
+      for (int b = 0; b < SLICES; b++)
+        offer[b] = grant_first[b] == s;
+      accept_first[s] = round_robin(offer, accept_pointer[s]);
+      source_taken[s] = offer != '0;
+    end
+    for (int b = 0; b < SLICES; b++)
+      bank_taken[b] = grant_first[b] >= 0 && accept_first[grant_first[b]] == b;
+
+    // second pass, over stored requests where the last first pass left both sides open
+    for (int b = 0; b < SLICES; b++) begin
+      request = '0;
+      for (int s = 0; s < SLICES; s++)
+        request[s] = bank_open[b] && source_open[s] && crosspoint_q[s][b].size() != 0;
+      grant_second[b] = round_robin(request, grant_pointer[b]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      offer = '0;
+      for (int b = 0; b < SLICES; b++)
+        offer[b] = grant_second[b] == s;
+      accept_second[s] = round_robin(offer, accept_pointer[s]);
+      if ($countones(offer) > 1)
+        second_choices++;
+      if (offer[accept_pointer[s]] && offer[(accept_pointer[s] + SLICES - 1) % SLICES])
+        second_wrapped[s]++;
+    end
+
+    // pops, with the edge that loads each bank's request register
+    for (int s = 0; s < SLICES; s++)
+      for (int b = 0; b < SLICES; b++)
+        popped[s][b] = 0;
+    for (int s = 0; s < SLICES; s++) begin
+      if (accept_second[s] >= 0) begin
+        schedule_pop(s, accept_second[s], edge_count, 0);
+        popped[s][accept_second[s]] = 1;
+      end
+      if (accept_first[s] >= 0) begin
+        schedule_pop(s, accept_first[s], edge_count + 1, 1);
+        popped[s][accept_first[s]] = 1;
+      end
+    end
+
+    // issue choice of each slice
+    for (int s = 0; s < SLICES; s++) begin
+      bank = chosen[s] >= 0 ? entry_bank[s][chosen[s] % RING] : 0;
+      issue = chosen[s] >= 0 && (issue_credits[s][bank] != 0 || issue_back[s][bank]);
+      for (int b = 0; b < SLICES; b++) begin
+        credit_next[b] = issue_credits[s][b] + int'(issue_back[s][b]) - int'(issue && b == bank);
+        spare[b] = credit_next[b] >= 2;
+      end
+      sure_first = -1;
+      other_first = -1;
+      foreach (waiting_q[s][i]) begin
+        entry = waiting_q[s][i];
+        if (entry == chosen[s])
+          continue;
+        if (other_first < 0)
+          other_first = entry;
+        if (sure_first < 0 && entry_sure[s][entry % RING])
+          sure_first = entry;
+      end
+      if (chosen[s] >= 0 && !issue && sure_first < 0)
+        choice = chosen[s];
+      else if (sure_first >= 0)
+        choice = sure_first;
+      else if (other_first >= 0)
+        choice = other_first;
+      else if (pipe_valid[s][2] && pipe_draws[s][2])
+        choice = pipe_order[s][2];
+      else
+        choice = -1;
+
+      // waiting entries and their sure flags for the next choice
+      foreach (waiting_q[s][i]) begin
+        entry = waiting_q[s][i];
+        entry_sure[s][entry % RING] = entry != chosen[s] && spare[entry_bank[s][entry % RING]];
+      end
+      if (issue)
+        foreach (waiting_q[s][i])
+          if (waiting_q[s][i] == chosen[s]) begin
+            waiting_q[s].delete(i);
+            break;
+          end
+      if (pipe_valid[s][2] && pipe_draws[s][2]) begin
+        entry = pipe_order[s][2];
+        waiting_q[s].push_back(entry);
+        entry_bank[s][entry % RING] = pipe_bank[s][2];
+        entry_sure[s][entry % RING] = spare[pipe_bank[s][2]];
+      end
+
+      next_valid[s] = issue;
+      next_bank[s] = bank;
+      next_order[s] = chosen[s];
+      chosen[s] = choice;
+      for (int b = 0; b < SLICES; b++) begin
+        issue_credits[s][b] = credit_next[b];
+        issue_back[s][b] = crosspoint_credit[s][b];
+      end
+    end
+
+    // crossbar registers
+    for (int s = 0; s < SLICES; s++) begin
+      if (arrival_valid[s])
+        crosspoint_q[s][arrival_bank[s]].push_back(arrival_order[s]);
+      arrival_valid[s] = request_valid[s];
+      arrival_bank[s] = request_bank[s];
+      arrival_order[s] = request_order[s];
+      request_valid[s] = next_valid[s];
+      request_bank[s] = next_bank[s];
+      request_order[s] = next_order[s];
+      for (int b = 0; b < SLICES; b++)
+        crosspoint_credit[s][b] = popped[s][b];
+    end
+    for (int b = 0; b < SLICES; b++) begin
+      if (bank_taken[b])
+        grant_pointer[b] = (grant_first[b] + 1) % SLICES;
+      bank_open[b] = !bank_taken[b];
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      if (source_taken[s])
+        accept_pointer[s] = (accept_first[s] + 1) % SLICES;
+      source_open[s] = !source_taken[s];
+    end
+
+    // descriptors taken at this edge are allocated three edges later
+    for (int s = 0; s < SLICES; s++) begin
+      for (int k = 2; k > 0; k--) begin
+        pipe_valid[s][k] = pipe_valid[s][k - 1];
+        pipe_order[s][k] = pipe_order[s][k - 1];
+        pipe_draws[s][k] = pipe_draws[s][k - 1];
+        pipe_bank[s][k] = pipe_bank[s][k - 1];
+      end
+      pipe_valid[s][0] = schedule_now_valid[s];
+      pipe_order[s][0] = schedule_now_order[s];
+      pipe_draws[s][0] = schedule_now_draws[s];
+      pipe_bank[s][0] = schedule_now_bank[s];
+      schedule_now_valid[s] = 0;
+    end
+  endfunction
+
+  // The head leaves in the cycle after its PN's response lands, seven edges after the bank's
+  // request register, once the entry before it has left and while the link holds a credit.
+  function automatic void release_expect(int s, bit link_credit);
+    expect_t e;
+    longint popped;
+    release_known[s] = 0;
+    release_due[s] = 0;
+    if (!schedule_valid || expect_q[s].size() == 0 || !expect_q[s][0].draws)
+      return;
+    e = expect_q[s][0];
+    popped = entry_popped[s][e.order % RING];
+    release_known[s] = 1;
+    release_due[s] = popped == e.order && edge_count >= entry_bankreq[s][e.order % RING] + 6 && link_credit;
+  endfunction
+
+  function automatic void release_check(int s, bit released);
+    expect_t e;
+    string seen;
+    string due;
+    if (!release_known[s] || !schedule_valid)
+      return;
+    schedule_checked++;
+    if (released == release_due[s])
+      return;
+    e = expect_q[s][0];
+    seen = released ? "released" : "not released";
+    due = release_due[s] ? "now" : "later";
+    if (entry_popped[s][e.order % RING] == e.order)
+      fail($sformatf("slice %0d output %0d (accepted at edge %0d, bank request at edge %0d): %s, due %s by the issue and match rules",
+                     s, outputs_total[s], e.accepted, entry_bankreq[s][e.order % RING], seen, due));
+    else
+      fail($sformatf("slice %0d output %0d (accepted at edge %0d): released before the issue and match rules send its request to the bank",
+                     s, outputs_total[s], e.accepted));
+    schedule_valid = 0;
   endfunction
 
   // links, one pass per clk edge
@@ -581,12 +910,13 @@ module macsec_tb;
 
     if (clearing[s] && din_ready[s] === 1'b1) begin
       clearing[s] = 0;
-      if (edge_count - reset_end_edge < CLEAR_MIN_EDGES)
-        fail($sformatf("slice %0d: din_ready high %0d edges after the core reset, before the tables can be cleared",
-                       s, edge_count - reset_end_edge));
+      if (edge_count - reset_end_edge < CLEAR_EDGES || (edge_count - reset_end_edge > CLEAR_EDGES && !request_touched))
+        fail($sformatf("slice %0d: din_ready first high %0d edges after the core reset's release, the clear takes %0d",
+                       s, edge_count - reset_end_edge, CLEAR_EDGES));
     end
 
     // output link
+    release_check(s, dout_valid[s] === 1'b1);
     if (dout_valid[s] === 1'b1) begin
       if (slice_credits[s] <= 0)
         fail($sformatf("slice %0d: dout_valid without a credit", s));
@@ -596,6 +926,9 @@ module macsec_tb;
         release_count[s]++;
       check_output(s, dout_data[s]);
     end
+
+    // the credits that the slice holds in this cycle, the one returned at the last edge not yet among them
+    release_expect(s, slice_credits[s] > 0);
     if (dout_credit[s])
       slice_credits[s]++;
     if (owed[s] > 0 && credit_allowed(s)) begin
@@ -641,6 +974,10 @@ module macsec_tb;
     if (judging)
       for (int s = 0; s < slice_count; s++)
         slice_edge(s);
+    if (rst_n !== 1'b1)
+      schedule_reset();
+    else if (judging)
+      schedule_edge();
     if (edge_count > WATCHDOG_EDGES) begin
       fail("watchdog: the run did not end");
       finish_run();
@@ -890,6 +1227,7 @@ module macsec_tb;
 
   task automatic core_reset_assert();
     rst_n = 1'b0;
+    request_touched = request_level;
     note_written();
     model_reset();
     first_accesses();
@@ -922,6 +1260,9 @@ module macsec_tb;
   endtask
 
   // TAP, on tck or on clk in test_mode
+
+  always @(negedge trst_n)
+    request_level = 0;
 
   // a scan from Run-Test/Idle back to it; tap_update fires at the falling edge in Update-DR
   task automatic tap_scan(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out);
@@ -962,6 +1303,7 @@ module macsec_tb;
 
   task automatic tap_reset_tms();
     tap_idle_steps(5, 1, 0);
+    request_level = 0;
     tap_idle_steps(1, 0, 0);
   endtask
 
@@ -1006,6 +1348,8 @@ module macsec_tb;
     logic [63:0] out;
     tap_dr(1, {63'h0, value}, out);
     captured = out[0];
+    request_level = value;
+    request_touched |= value;
   endtask
 
   task automatic bist_status(output logic done, output logic busy, output logic [47:0] fail_bits);
@@ -1725,6 +2069,55 @@ module macsec_tb;
                         writes, bank, reference);
   endtask
 
+  // the spare credit of a slice's own bank, and second passes that offer one source several banks
+  task automatic run_schedule();
+    int first;
+    int second;
+    int bank;
+    int pattern_first [$];
+    int pattern_second [$];
+    longint choices_before;
+    string counts;
+    set_up_slices(8);
+    summary = "two slices sharing a bank with directed patterns, every bank in turn, then every slice in turn on its own bank and the next among slices on random banks";
+    choices_before = second_choices;
+
+    for (int shared_bank = 0; shared_bank < SLICES && !finished; shared_bank++)
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        first = (shared_bank + 1) % SLICES;
+        second = (shared_bank + 2) % SLICES;
+        if (pattern == 0) begin
+          pattern_first = '{0, 0, 0, 1, 5, 5};
+          pattern_second = '{0, 2, 6};
+        end
+        else begin
+          pattern_first = '{0, 0, 5, 5};
+          pattern_second = '{0, 0, 6, 6};
+        end
+        for (int k = 0; k < 240; k++) begin
+          send_frame(first, lif_of(first, (shared_bank + pattern_first[k % pattern_first.size()]) % SLICES));
+          send_frame(second, lif_of(second, (shared_bank + pattern_second[k % pattern_second.size()]) % SLICES));
+        end
+        sync_inputs();
+        drain();
+      end
+
+    // Each slice in turn draws from its own bank and the next while the others draw at random, so that
+    // the second pass offers it both banks with its accept pointer on either of them.
+    counts = "";
+    for (int target = 0; target < slice_count && !finished; target++) begin
+      second_wrapped[target] = 0;
+      for (int k = 0; k < 1500; k++)
+        for (int s = 0; s < slice_count; s++)
+          send_frame(s, lif_of(s, s == target ? (s + $urandom_range(1)) % SLICES : $urandom_range(SLICES - 1)));
+      sync_inputs();
+      drain();
+      counts = {counts, $sformatf(" %0d", second_wrapped[target])};
+    end
+    summary = $sformatf("two slices sharing a bank with directed patterns, every bank in turn, then every slice in turn on its own bank and the next among slices on random banks; every release judged against the issue and match rules, %0d second-pass accepts among several banks, offers of the banks on both sides of the accept pointer to the slice in turn%s",
+                        second_choices - choices_before, counts);
+  endtask
+
   // rotating banks on every slice, one descriptor a cycle in and out
   task automatic check_full_rate(string after, output int worst);
     int permille;
@@ -2340,7 +2733,13 @@ module macsec_tb;
     credit_percent = 100;
     credit_in_reset = 0;
     summary = "";
+    schedule_checked = 0;
+    second_choices = 0;
+    request_level = 0;
+    request_touched = 0;
     for (int s = 0; s < slice_count; s++) begin
+      schedule_order[s] = 0;
+      second_wrapped[s] = 0;
       clearing[s] = 0;
       din_data[s] = '0;
       din_valid[s] = 1'b0;
@@ -2401,7 +2800,7 @@ module macsec_tb;
     tests_done = 0;
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "contended", "shared_sa", "credit_starve", "config", "config_pn", "config_held",
-                                 "pn_write_congested", "pn_write_contended", "reset", "reset_bist", "reset_credits", "bist", "bist_drain", "bist_fault"}))
+                                 "pn_write_congested", "pn_write_contended", "reset", "reset_bist", "reset_credits", "bist", "bist_drain", "bist_fault", "schedule"}))
         fail($sformatf("unknown test %s", test_list[i]));
     configured = 1;
   end
@@ -2477,6 +2876,15 @@ module macsec_tb;
     if (listed("contended")) begin
       wait_turn("contended");
       run_contended();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (listed("schedule")) begin
+      wait_turn("schedule");
+      run_schedule();
       tests_done++;
     end
   end
