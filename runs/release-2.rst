@@ -128,4 +128,4 @@ Its flow and configuration are those of ``f4fbe70``; the commits between it and 
 Two of the project's own checks fail on it, as listed above, and the README says so.
 
 A fresh clone of ``458de2f`` ran ``.ci/run`` with an empty ``HOME`` and only ``PATH`` and ``FLOW_HOME`` set: ``6 passed, 0 failed`` in 9 min 31 s.
-The steps of the README's "Rebuilding from a fresh clone" were otherwise followed by this run, except that ``make signoff`` was run as its steps, as described at the top.
+The steps of the README's "Rebuilding from a fresh clone", as they stood then (history, Building and testing at release 1.0), were otherwise followed by this run, except that ``make signoff`` was run as its steps, as described at the top.
