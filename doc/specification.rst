@@ -663,6 +663,8 @@ M6 straps of 0.288 um at a 5.4 um pitch cross the whole slice and are its power 
 
 Each memory has M5 straps of its own, 0.216 um wide, the width at which the kit's slotted V4 applies, and each slot counts as eight cuts of 11.8 ohm.
 Two pairs stand over the middle of each 8.36 um memory, where the IR solver draws the memory's current from each M4 bar, and one pair stands on each side.
+Every memory on the north or south edge has its middle under the middle of one of the top's M7 pairs, so that both rails' M7 crossings over it lie 0.176 um from a via on its middle straps.
+A memory off that spot sends one rail's current along the M6 straps to that rail's crossing, which cost 2 mV on VSS at ``g_rob_word[2]`` (slice-ir-4).
 The memory grid's halo is 2 um on the pin sides and 1 um on the north and south sides, so that the core straps reach the last rail and M6 strap beside a memory.
 
 =============================  ==============  ================  ===================

@@ -45,6 +45,9 @@ foreach name {supply_voltage pdn_ir_load_scale pdn_m7_pitch pdn_m7_width pdn_m7_
     set $name [$top eval [list set $name]]
 }
 interp delete $top
+if {abs($floorplan_memory_feed_pitch - $pdn_m7_pitch) > 1e-6} {
+    lappend problems "the slice's memories stand on a pitch of $floorplan_memory_feed_pitch um, the top's M7 pairs on $pdn_m7_pitch um"
+}
 
 # top's share, from its own analysis at the same scaled load
 foreach net {VDD VSS} {

@@ -48,6 +48,7 @@ repair_tie_fanout -separation 5 [lindex $synth_tie_high 0]/[lindex $synth_tie_hi
 # Memories stand on the core edges with their pins, all on the left side of the LEF view,
 # facing the logic. Each stands back from the north and south edges by the port band, which
 # holds the port registers, and its y is a multiple of the M4 pitch so that its pins meet tracks.
+# A north or south memory's middle is then moved to the nearest M7 pair of the top.
 set core_box [[ord::get_db_block] getCoreArea]
 set x0 [ord::dbu_to_microns [$core_box xMin]]
 set y0 [ord::dbu_to_microns [$core_box yMin]]
@@ -64,6 +65,7 @@ foreach {master edge orient along pitch} $floorplan_memories {
         error "no instance of $master"
     }
     set height [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getHeight]]
+    set width [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]
     set index 0
     foreach name [lsort $names] {
         set offset [expr {$along + $index * $pitch}]
@@ -80,6 +82,11 @@ foreach {master edge orient along pitch} $floorplan_memories {
                 set x [expr {$x0 + $offset}]
                 set y [expr {$y0 + $floorplan_port_band}]
             }
+        }
+        if {$edge in {north south}} {
+            set middle [expr {$x + $width / 2 - $die / 2}]
+            set middle [expr {round($middle / $floorplan_memory_feed_pitch) * $floorplan_memory_feed_pitch}]
+            set x [expr {round(($die / 2 + $middle - $width / 2) * 1000) / 1000.0}]
         }
         set y [expr {($edge eq "south" ? ceil($y / $m4_pitch - 1e-6) : floor($y / $m4_pitch + 1e-6)) * $m4_pitch}]
         place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact

@@ -43,6 +43,12 @@ set floorplan_memories {
     fakeregfile_64x64  north R0 62.0 18.0
     fakeregfile_128x64 south R0 75.0  0
 }
+# The top stands a VDD and VSS pair of M7 straps astride the slice's middle and repeats it at
+# this pitch (pdn_m7_pitch in the top's settings). A north or south memory moves along its edge so
+# that its middle lies under the middle of the nearest pair, where the crossings of both rails
+# meet vias on the memory's own middle straps. Off that spot the current of one rail runs along
+# M6 to its crossing, up to 0.9 um for VSS at g_rob_word[2].
+set floorplan_memory_feed_pitch 6.144
 set floorplan_pins {
     north {din_* dout_*}
     south {pnreq_* pnrsp_* bankreq_* bankrsp_* cfgup_* cfgbc_* bist_* scan_* test_mode rst_n slice_id*}
