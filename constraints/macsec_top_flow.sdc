@@ -33,3 +33,13 @@ set_false_path -from [get_ports {scan_en scan_in*}] -to [get_clocks tck]
 # The shift simulation asserts that no clock edge follows a change of them sooner.
 set_multicycle_path -setup 7 -from [get_ports {scan_en scan_in*}]
 set_multicycle_path -hold 6 -from [get_ports {scan_en scan_in*}]
+
+# The slices' timing views leave out their own OCV on the paths from their pins to their
+# registers, up to 21 ps of setup at the slow corner and 12 ps of hold at the fast one, which
+# flat timing counts. The flow adds it as uncertainty at the slices' clock pins. The descriptor
+# ports' minimum input delay takes the hold part back on the paths from the top's ports, so that
+# dout_credit keeps the window between setup and hold that its pins need, and only the paths
+# from the top's registers carry it.
+set_clock_uncertainty -setup 47 [get_pins u_slice_*/clk]
+set_clock_uncertainty -hold 20 [get_pins u_slice_*/clk]
+set_input_delay {*}$outside -min 12 [get_ports {din*_data* din*_valid dout*_credit}]

@@ -457,9 +457,15 @@ Scan shift runs at 100 MHz on the ``clk`` pin.
 There is no generated or divided clock.
 
 ``clk`` enters at the west end of the spine and runs to its centre, where a balanced tree splits it to the eight slice clock pins (at the centre of each slice's spine edge) and to the spine's registers.
-The top's registers are balanced to the slices' internal insertion delay, so a path across the spine sees registers of both levels at the same mean arrival.
-Flat timing across the hierarchy checks this.
-The slices' insertion delay and the skew between the levels are to be measured by sign-off timing of the slice and by the flat timing run.
+Port budgets count from one reference at each corner, the mean clock arrival at the registers of the level that owns the port.
+At the top that is the mean over the top's own registers, which the flow, sign-off and the hand-off use through the slices' timing views.
+Flat timing of both levels counts from the mean over every register it sees, most of which are the slices'.
+The two references agree only when the slices' registers sit on the top's, so the top's tree must bring the slices' mean arrival within 5 ps of the top's registers' mean at the slow and at the fast corner on the routed top.
+Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
+
+The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.
+Measured on the slice's tree, that is up to 21 ps of setup at the slow corner and up to 12 ps of hold at the fast corner, and it grows by about 0.05 times the slice tree's later growth.
+Flat timing counts it and sign-off on the views does not.
 Clock gates are leaves of the tree inside each level.
 
 Each level's tree is built to a skew target among its flops at the slow corner on placement parasitics, with the lockup latches counted apart because they pass data on the other phase.

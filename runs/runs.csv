@@ -75,3 +75,4 @@ release-2,macsec_slice,signoff,20.7,0,5.2,0,0,4612.8,20382
 release-2,macsec_top,signoff,0.0,0,6.0,0,0,4996.9,31963
 mutant-survivors-2,both,mutants,,,,,,,
 slice-ir-4,macsec_slice,signoff,17.3,0,4.5,0,0,4623,20382
+top-flat-4,macsec_top,signoff,0.0,0,,0,,,

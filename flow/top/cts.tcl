@@ -599,52 +599,192 @@ for {set pass 0} {$pass < 6} {incr pass} {
 }
 puts "clock balance: $balance_buffers delay buffers"
 
-# The slices' registers must meet the mean latency of the top's own. A delay buffer goes at the
-# head of whichever side is early, until the mean of the slow and fast offsets is within the
-# tolerance. It comes after the slew buffers, which move both sides.
+# The slices' registers must meet the mean latency of the top's own at the slow and at the fast
+# corner alike. It comes after the slew buffers, which move both sides.
 # register_latency brings the timing up to date, so it comes before the slices' arrivals
 proc slice_offset {corner} {
     set latency [register_latency clk $corner]
     return [expr {[mean [slice_pin_arrivals $corner]] + [slice_insertion $corner] - $latency}]
 }
-proc balance_offset {} {
-    return [expr {([slice_offset slow] + [slice_offset fast]) / 2}]
+proc slice_offsets {} {
+    estimate_parasitics -placement
+    return [list [slice_offset slow] [slice_offset fast]]
 }
-set delays 0
-while {abs([set offset [balance_offset]]) > $cts_slice_tolerance} {
-    if {$delays == $cts_slice_delay_limit} {
-        error [format "the slices' registers are still %.1f ps off the top's after %d delay buffers" $offset $delays]
-    }
-    set name slice_clock_delay_$delays
-    if {$offset < 0} {
-        set input [[[$block findInst slice_clock_head] findITerm A] getNet]
-        set moved [list [[$block findInst slice_clock_head] findITerm A]]
-    } else {
-        set input $branch
-        set head_input [[$block findInst slice_clock_head] findITerm A]
-        set moved {}
-        foreach iterm [$branch getITerms] {
-            if {[$iterm isInputSignal] && $iterm ne $head_input} {
-                lappend moved $iterm
-            }
+proc worst_of {offsets} {
+    lassign $offsets slow fast
+    return [expr {max(abs($slow), abs($fast))}]
+}
+
+# delay elements: a buffer at the head of the slices' tree, an LVT or SLVT buffer between the
+# branch and the registers' tree, or a wire pair there
+proc slice_delay {name} {
+    global block branch_x branch_y
+    set head [[$block findInst slice_clock_head] findITerm A]
+    set input [$head getNet]
+    $head disconnect
+    $head connect [clock_buffer $name $branch_x $branch_y $input]
+}
+proc register_delay {name kind} {
+    global block branch branch_x branch_y spine_x cts_root_buffer cts_slice_slvt_buffer cts_slice_wire_buffer cts_slice_trunk_step
+    set head [[$block findInst slice_clock_head] findITerm A]
+    set moved {}
+    foreach iterm [$branch getITerms] {
+        if {[$iterm isInputSignal] && $iterm ne $head} {
+            lappend moved $iterm
         }
     }
     foreach iterm $moved {
         $iterm disconnect
     }
-    set net [clock_buffer $name $branch_x $branch_y $input]
+    if {$kind eq "wire"} {
+        set far_x [expr {$spine_x >= $branch_x ? $branch_x + $cts_slice_trunk_step : $branch_x - $cts_slice_trunk_step}]
+        set far [clock_buffer ${name}_out $far_x $branch_y $branch $cts_slice_wire_buffer]
+        set net [clock_buffer ${name}_back $branch_x $branch_y $far $cts_slice_wire_buffer]
+    } else {
+        set net [clock_buffer $name $branch_x $branch_y $branch [expr {$kind eq "register" ? $cts_root_buffer : $cts_slice_slvt_buffer}]]
+    }
     foreach iterm $moved {
         $iterm connect $net
     }
-    if {$offset > 0} {
-        set branch $net
-    }
-    puts [format "slices %.1f ps off the top's registers: %s on the %s side" $offset $name [expr {$offset < 0 ? "slice" : "register"}]]
-    incr delays
-    estimate_parasitics -placement
+    set branch $net
 }
-puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers, %d delay buffers" \
-    [slice_offset slow] [slice_offset fast] $delays]
+proc add_delay {name kind} {
+    if {$kind eq "slice"} {
+        slice_delay $name
+    } else {
+        register_delay $name $kind
+    }
+}
+proc remove_buffer {name} {
+    global block branch
+    set inst [$block findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq $branch} {
+        set branch $input
+    }
+    odb::dbInst_destroy $inst
+    foreach iterm [$output getITerms] {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+}
+proc remove_delay {name kind} {
+    if {$kind eq "wire"} {
+        remove_buffer ${name}_back
+        remove_buffer ${name}_out
+    } else {
+        remove_buffer $name
+    }
+}
+
+# Delay buffers on the register side keep about 0.6 of their slow delay at the fast corner,
+# against 0.65 on the slices' side of trunk wire and the slice's own tree, and left the slices
+# 22.4 ps later at fast than at slow (top-eco-1). A wire pair (two SLVT buffers a trunk step
+# apart, out along the spine and back) keeps about 0.8 and an SLVT buffer about 0.7, so mixed
+# counts can meet both corners.
+# The first register-side element also takes the registers' loads off the branch, which speeds
+# the slices' head. A second register buffer is measured, so that this step is counted once.
+proc shift {offsets trial} {
+    return [lmap offset $offsets moved $trial {expr {$moved - $offset}}]
+}
+proc plus {first second {times 1}} {
+    return [lmap a $first b $second {expr {$a + $times * $b}}]
+}
+set kinds {wire 2 register 1 register_slvt 1 slice 1}
+lassign [set offsets [slice_offsets]] slow fast
+puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers before balancing" $slow $fast]
+set effects {}
+set first_step {0 0}
+if {[worst_of $offsets] > $cts_slice_tolerance} {
+    add_delay slice_clock_trial register
+    set one [shift $offsets [slice_offsets]]
+    add_delay slice_clock_trial_second register
+    dict set effects register [shift $offsets [plus [slice_offsets] $one -1]]
+    remove_delay slice_clock_trial_second register
+    remove_delay slice_clock_trial register
+    set first_step [plus $one [dict get $effects register] -1]
+    foreach kind {wire register_slvt slice} {
+        add_delay slice_clock_trial $kind
+        set effect [shift $offsets [slice_offsets]]
+        remove_delay slice_clock_trial $kind
+        if {$kind ne "slice"} {
+            set effect [plus $effect $first_step -1]
+        }
+        dict set effects $kind $effect
+    }
+    dict for {kind effect} $effects {
+        puts [format "%s delay: %+.1f ps (slow) and %+.1f ps (fast) on the slices' offset" $kind {*}$effect]
+    }
+    puts [format "first register-side step: %+.1f ps (slow) and %+.1f ps (fast) more" {*}$first_step]
+}
+
+# every set of counts within the buffers left
+proc count_sets {kinds room} {
+    if {![dict size $kinds]} {
+        return [list {}]
+    }
+    set rest [lassign $kinds kind size]
+    set sets {}
+    for {set count 0} {$count * $size <= $room} {incr count} {
+        foreach tail [count_sets $rest [expr {$room - $count * $size}]] {
+            lappend sets [list $kind $count {*}$tail]
+        }
+    }
+    return $sets
+}
+
+# Among the counts that bring both corners within the tolerance, each buffer must gain 2 ps at the
+# worse corner, about what the 5% derate takes on its own delay. Failing those, the smallest
+# offset wins. The counts are chosen again from what is left after each round, and elements are
+# only added.
+set delays 0
+set register_side 0
+for {set round 0} {$round < 3 && [worst_of $offsets] > $cts_slice_tolerance} {incr round} {
+    set best_score ""
+    foreach counts [count_sets $kinds [expr {$cts_slice_delay_limit - $delays}]] {
+        set predicted $offsets
+        set buffers 0
+        dict for {kind count} $counts {
+            set predicted [plus $predicted [dict get $effects $kind] $count]
+            incr buffers [expr {$count * [dict get $kinds $kind]}]
+        }
+        if {!$register_side && $buffers > [dict get $counts slice]} {
+            set predicted [plus $predicted $first_step]
+        }
+        set worst [worst_of $predicted]
+        set within [expr {$worst <= $cts_slice_tolerance}]
+        set score [expr {$within ? $worst + 2 * $buffers : $worst}]
+        if {$best_score eq "" || $within > $best_within || ($within == $best_within && $score < $best_score)} {
+            set best $counts
+            set best_within $within
+            set best_score $score
+            set best_worst $worst
+            set best_buffers $buffers
+        }
+    }
+    if {!$best_buffers} break
+    set added {}
+    dict for {kind count} $best {
+        if {$count} {
+            lappend added "$count $kind"
+        }
+        for {} {$count > 0} {incr count -1} {
+            add_delay slice_clock_delay_$delays $kind
+            incr delays [dict get $kinds $kind]
+        }
+    }
+    set register_side [expr {$register_side || $best_buffers > [dict get $best slice]}]
+    lassign [set offsets [slice_offsets]] slow fast
+    puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers after %s (%.1f ps predicted)" \
+        $slow $fast [join $added ", "] $best_worst]
+}
+if {[worst_of $offsets] > $cts_slice_tolerance} {
+    error [format "the slices' registers are still %.1f ps (slow) and %.1f ps (fast) off the top's after %d delay buffers" \
+        $slow $fast $delays]
+}
+puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers, %d delay buffers" $slow $fast $delays]
 
 # The TAP's registers on clk (its rising-edge ones) must meet the mean of the top's own, since
 # capture mode clocks them at speed with the core. The multiplexer's clk input moves to the net

@@ -123,8 +123,12 @@ set cts_slice_middle_buffer BUFx16f_ASAP7_75t_L
 # Repeaters on the slice tree's trunk and arms at most this far apart (um). Over the 130 um from
 # the middle buffer to each hub the slew reached 95 ps at the slow corner.
 set cts_slice_trunk_step 90
+# the slices' registers against the top's own, at the slow and at the fast corner (ps)
 set cts_slice_tolerance 12
 set cts_slice_delay_limit 12
+# register-side delay elements besides cts_root_buffer, an SLVT buffer and the wire pair's buffer
+set cts_slice_slvt_buffer BUFx12_ASAP7_75t_SL
+set cts_slice_wire_buffer BUFx16f_ASAP7_75t_SL
 # The specification's limit holds at the typical corner. The tree is built to it at the slow
 # corner, where a clock pin's slew is 1.05 (long wires) to 1.6 times its typical slew.
 set cts_clock_slew_limit 60
