@@ -84,6 +84,17 @@ Sign-off's timing checks and the flat check ran again on the same database (``si
 
 Flat setup is then met in every mode (0.0 ps at the lockup latches), and the flat miss is hold alone, on the descriptor ports' paths into the slices at the fast corner (``dout_credit`` -11.0 ps, ``din`` -5.8 ps in func).
 
+The second run's ``clocks`` check then failed on the same register, which the scan input makes a port register of the TAP's clock in capture mode:
+
+.. code-block:: text
+
+   FAIL  clocks       48 of 49 items passed, 3182 s
+           fail port_skew/capture/SS/tap_clk: 0.0464 ns (at most 0.044444), u_test_access.dr_shift[6]$_DFF_P_/CLK at 0.6445, mean 0.5981; 1 of 1 port registers over
+
+The false path does not reach this check, so the scan stage now starts no chain on a register of the TAP (``scan_chain_start_exclusions``): the first chain starts on the first register of its order outside the TAP, and a cut that would start a chain there moves forward past it.
+The scan stage alone, run with the change on this top's placed database, starts chain 0 on ``u_xbar.g_source[2].g_bank[3].u_queue.entry[2][8]`` with one more lockup latch (58) and the same segment lengths (783 to 795 flops); the later stages were not run with it.
+The false path stays, since its reason holds in those modes.
+
 Register-to-register setup at the slow corner, on the routed top with the routed slice's views and the flow's extraction, leaving out ports and lockup latches (a scratch script on ``final.odb``):
 
 =========  ============  ====================================================================
@@ -99,7 +110,7 @@ shift      +4,655.0      ``u_test_access.instruction[3]`` to ``dr_shift[31]`` (1
 Not run or not checked
 ----------------------
 
-The first sign-off run was stopped after ``ir``, so ``drc`` and the checks after it did not run on this top, and the second ran only the timing checks named above; its ``clocks`` check had not ended when this record was written.
+The first sign-off run was stopped after ``ir``, so ``drc`` and the checks after it did not run on this top, and the second ran only the timing checks named above; its ``clocks`` check failed as shown above.
 The hand-off, the netlist simulations and the project's other checks did not run on it.
 The flat check used the flow's extraction for the top, not sign-off's.
 Register-to-register figures of the release (release-2) were not measured.

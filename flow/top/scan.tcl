@@ -177,6 +177,16 @@ proc excluded {inst} {
     return 0
 }
 
+proc start_excluded {inst} {
+    global scan_chain_start_exclusions
+    foreach pattern $scan_chain_start_exclusions {
+        if {[string match $pattern [plain [$inst getName]]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc cut_order {window} {
     global order scan_chains
     set count [llength $order]
@@ -201,11 +211,21 @@ proc cut_order {window} {
         while {$end < $count && $end > $start + 1 && [excluded [lindex $order [expr {$end - 1}] 0]]} {
             incr end -1
         }
+        while {$end < $count && ([start_excluded [lindex $order $end 0]] || [excluded [lindex $order [expr {$end - 1}] 0]])} {
+            incr end
+        }
         lappend cuts [list $start $end]
         set start $end
     }
     return $cuts
 }
+
+# the first chain starts on the first register of the order that may start one
+set lead 0
+while {$lead < [llength $order] - 1 && [start_excluded [lindex $order $lead 0]]} {
+    incr lead
+}
+set order [concat [list [lindex $order $lead]] [lrange $order 0 [expr {$lead - 1}]] [lrange $order [expr {$lead + 1}] end]]
 
 # Two cuts that move apart can take a segment past the balance limit, so the window narrows
 # until the segments meet it.

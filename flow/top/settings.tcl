@@ -110,6 +110,9 @@ set scan_enable_branch_tile 32.0
 set scan_enable_trunk_buffer BUFx12f_ASAP7_75t_L
 set scan_enable_trunk_tile 128.0
 set scan_chain_end_exclusions {*.meta*}
+# The TAP's registers run on tck in the functional modes, where a scan input at the head of a
+# chain would make one of them a port register of the TAP's clock, so no chain starts there.
+set scan_chain_start_exclusions {u_test_access.*}
 
 # clock tree
 set cts_wire_layer M5
