@@ -45,6 +45,16 @@ check-flat-timing:
 	$(PYTHON) scripts/check_flat_timing.py --threads $(CHECK_THREADS) --jobs 2 --work $(CHECKS)/flat \
 	  --netlist $(CHECK_TOP_NETLIST) --netlist $(CHECK_SLICE_NETLIST) --spef '.=$(CHECK_TOP_SPEF)' $(CHECK_SLICE_SPEFS)
 
+# The top's worst register-to-register setup slack in each mode at the slow corner, a report of
+# the routed top beside sign-off's slack, which counts the lockup latches' borrowing (no check).
+.PHONY: report-reg2reg
+report-reg2reg:
+	@mkdir -p $(CHECKS); for mode in func shift capture bist tap; do \
+	  env FLOW_THREADS=1 FLOW_MODE=$$mode TOP_BUILD=$(TOP) openroad -exit -no_init -no_splash -threads 1 scripts/report_reg2reg.tcl \
+	    > $(CHECKS)/reg2reg_$$mode.log 2>&1 || { tail -n 3 $(CHECKS)/reg2reg_$$mode.log; exit 1; }; \
+	  grep '^REG2REG' $(CHECKS)/reg2reg_$$mode.log; \
+	done
+
 .PHONY: signoff signoff-checks
 
 # the release run, both levels through GDS, sign-off of each, the project's own checks, the netlist
