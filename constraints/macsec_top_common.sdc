@@ -93,12 +93,9 @@ set_false_path -hold -from $core_clocks -to $tap_clocks
 set_max_delay -ignore_clock_latency -from $tap_clocks -to $core_clocks $period
 set_false_path -hold -from $tap_clocks -to $core_clocks
 
-# Where tck clocks the TAP, scan_en is held at 0, so a scan input never reaches a TAP register
-# through its SI pin. The scan flop's SI arc has no condition, so that path is cut here. A
-# chain can start on a TAP register.
-if {[info exists tap_master] && $tap_master eq "tck"} {
-    set_false_path -from [get_ports scan_in*] -to $tap_clocks
-}
+# No scan chain starts on a TAP register (the scan stage's scan_chain_start_exclusions), so no
+# scan input reaches a register that tck clocks. The false path that stood here for such a head
+# matched no path in release-3, and sign-off's exceptions check failed on it.
 
 # In test mode the TAP's registers run on the core clock while tms, tdi and tdo keep their TCK
 # budgets, which the tester holds for a whole TCK period. Those port paths are bounded by it.

@@ -36,10 +36,28 @@ set_multicycle_path -hold 6 -from [get_ports {scan_en scan_in*}]
 
 # The slices' timing views leave out their own OCV on the paths from their pins to their
 # registers, up to 21 ps of setup at the slow corner and 12 ps of hold at the fast one, which
-# flat timing counts. The flow adds it as uncertainty at the slices' clock pins. The descriptor
-# ports' minimum input delay takes the hold part back on the paths from the top's ports, so that
-# dout_credit keeps the window between setup and hold that its pins need, and only the paths
-# from the top's registers carry it.
+# flat timing counts. The flow adds it as uncertainty at the slices' clock pins. The din ports
+# carry the whole margin: with 12 ps of it taken back there by a minimum input delay, release-3's
+# flat timing read din0_data[157] into slice 0's u_lookup.din_data_port[157] 5.1 ps short of hold
+# at fast, where the views read +7.1 ps. Their minimum input delay is the budget's 0 ps.
+#
+# dout_credit is the one port whose path is a window between setup at slow and hold at fast,
+# and for it the flow's figures are set to read what flat timing reads. Release-3's routed top,
+# timed path by path at each slice's dout_credit pin, read hold at fast within 1.6 ps of flat
+# timing with the 12 ps below, and setup at slow 24.4 to 26.6 ps better than flat timing, whose
+# reference is the whole's mean and whose OCV reaches the credit register's own clock path; how
+# much of the difference each part makes was not separated. So the flow's
+# maximum input delay on dout_credit is the budget's 578 ps and 27 ps more, and its minimum
+# input delay 12 ps. These are models of flat timing for the flow's repairs; sign-off and flat
+# timing keep the budget's delays.
 set_clock_uncertainty -setup 47 [get_pins u_slice_*/clk]
 set_clock_uncertainty -hold 20 [get_pins u_slice_*/clk]
-set_input_delay {*}$outside -min 12 [get_ports {din*_data* din*_valid dout*_credit}]
+set_input_delay {*}$outside -max [expr {$descriptor_out + 27}] [get_ports dout*_credit]
+set_input_delay {*}$outside -min 12 [get_ports dout*_credit]
+
+# Sign-off's slew limit of 320 ps stands in the cell libraries, and the slices' views carry none,
+# so without this line no repair saw the slices' input pins: release-3's routed top had 141 slice
+# pins and one cell pin over 320 ps at the slow corner on 88 nets (cfgbc_data 96 of them, pnrsp_pn
+# 23, up to 561 ps, scan_en up to 1.33 ns), and the slice's first cell takes that edge. The
+# design's limit holds them to it too.
+set_max_transition 320 [current_design]

@@ -462,6 +462,10 @@ At the top that is the mean over the top's own registers, which the flow, sign-o
 Flat timing of both levels counts from the mean over every register it sees, most of which are the slices'.
 The two references agree only when the slices' registers sit on the top's, so the top's tree must bring the slices' mean arrival within 5 ps of the top's registers' mean at the slow and at the fast corner on the routed top.
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
+The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
+On release-3's routed top it reads the slices +1.9 to +32.5 ps late at the slow corner, -1.0 to +25.8 ps at the typical and -1.6 to +22.6 ps at the fast one, where the flow's final report, timed on the slices' views, gave the slices' mean -2.0, -1.5 and +0.1 ps.
+Two causes show on the clock paths at the slow corner: the tree's branches reach the eight clock pins 27.5 ps apart (354.4 to 381.9 ps), and the top balances only the slices' mean, not each slice; and the views' latency is written with an ideal edge at the clock pin, where the tree's last buffers give 61 ps; the first buffer inside slice 0 takes 64.3 ps with the wire to it and that of slice 3 52.7 ps. How much each cause adds was not measured apart.
+The mend belongs to the tree stage (each slice's pin on its own target, and views written with the edge that the tree gives) and is not made yet; ``slice_offset_drift`` stays pending.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.
 Measured on the slice's tree, that is up to 21 ps of setup at the slow corner and up to 12 ps of hold at the fast corner, and it grows by about 0.05 times the slice tree's later growth.
@@ -506,6 +510,14 @@ slices' registers against the top's, mean           +7.7              +20.3     
 
 The slices' offset grows from slow to fast by 22.4 ps, because the top's side of the balance is buffer delay and the slices' side carries long wires.
 That is the window that the slices' ``dout_credit`` pins, fed straight from the top's ports, have to fit between setup at slow and hold at fast.
+
+Release-3's flat timing, read path by path at each slice's ``dout_credit`` register, gives hold at fast and setup at slow of -0.5 and +3.2 ps (slice 0), +2.1 and +21.6, +11.3 and +8.4, +14.3 and +3.0, +0.2 and +20.9, -2.8 and +26.1, +5.2 and +13.8, +2.5 and +13.9 ps (slices 1 to 7).
+On slice 5 at fast the path is the port's driver (1.1 ps), the top's input buffer (BUFx6f SLVT, 8.1 ps), 0.3 ps of wire and 72.8 ps inside the slice from its pin to the register, through eight buffers that the slice's own hold repair added; on slice 3 at slow the same stages take 3.2, 16.6, 0.2 and 154.0 ps.
+The slice's part is frozen with the slice, and the top's part is one buffer whose delay doubles from fast to slow (2.05 times); a wire would grow 1.1 times.
+So the window is narrow only on slice 0 (2.7 ps), where the top's ECO had put an RVT hold buffer (11.6 ps at fast, 28.0 ps at slow, 2.4 times) before the input buffer, and elsewhere it is 11 to 26 ps wide but not centred: slice 5 misses hold with 26.1 ps of setup left.
+The flow read hold at fast within 1.6 ps of flat timing at every slice, and setup at slow 24.4 to 26.6 ps better, so its repairs centred the window on a setup figure that flat timing does not give.
+The flow's constraints now model flat timing on ``dout_credit`` (27 ps more maximum input delay, 12 ps minimum input delay), so that the ECO's hold buffers at these pins are SLVT window buffers where setup is short and fill the window from the hold side without overrunning flat setup.
+A what-if on release-3's flat timing that swaps only the input buffers reads slice 5 at +2.1 ps hold and +16.3 ps setup with a BUFx4 SLVT, and slice 0 at best at 0.0 and +1.6 ps (BUFx2 SLVT): slice 0 needs its RVT hold buffer replaced as well.
 The flop skew of that report (318.4 ps at slow) counts the TAP's registers on ``clk`` behind its multiplexer, which the 50 ps target leaves out; the skew among the top's own flops on the routed top was not measured apart.
 
 ``tck`` stays at the west end of the spine.
@@ -659,6 +671,19 @@ die                         524.16          315.36
 All channels are 10 um or less.
 A channel between slices holds one M5 strap pair and a 1.08 um keep-out on each side, and the slices' positions are snapped to 0.576 um so that their M5 pins land on the top's tracks.
 The north and south gaps hold only the port buffers and the short wires to the descriptor pins.
+
+Long wires
+^^^^^^^^^^
+
+Sign-off's slew limit is 320 ps at the slow corner.
+A wire's own share of a slew grows with the square of its length: a distributed RC line's 10-to-90% rise is about r c L^2, with r and c the layer's resistance and capacitance an um.
+The kit's figures for global routing give r c = 0.0085 ps/um^2 on M2, 0.0056 on M3, 0.0038 on M4 and 0.0056 for the average signal wire.
+On the release-3 top, extraction read slews at sign-off's slow corner up to 1.30 times (median 1.05) what global-route parasitics predicted on the same nets, so global-route repair may aim at no more than 320 / 1.3 = 246 ps.
+Leaving about 40 ps for the driver's own edge, a wire may take 206 ps, and on M2, where a short route of a long net can still run, that is sqrt(206 / 0.0085) = 155 um.
+The route stage's design repair therefore splits every signal wire longer than 150 um and aims 20% below the slew limit (256 ps) in every round of its repair.
+Release-3 repaired design rules in the first round only, and its 230 um net from the response multiplexer to ``pnrsp_pn[42]``'s D pin reached detailed routing at 319 ps behind a BUFx8 that setup repair had sized; extraction read 336 ps.
+The slices' timing views carry no slew limit at their pins, so the flow's constraints give the whole design sign-off's 320 ps: release-3's routed top had 141 slice pins over it at the slow corner (96 of them ``cfgbc_data``, ``scan_en`` up to 1.33 ns), which no repair and no sign-off check had seen.
+The timing ECO's drive-up is then a last step: it takes a driver over 260 ps one step up a pass until no pin is over or no driver can go up, splits a long wire to one load at the strongest drive, and the stage stops if a pin other than on a split net is still over 320 ps.
 
 RTL freeze
 ~~~~~~~~~~

@@ -6,12 +6,16 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_flat_timing import TAGS, default_inputs, load_script, session, stopped
 
-CORNERS = ["slow", "fast"]
+CORNERS = ["slow", "typical", "fast"]
 
 # The port budgets of both levels count from their own mean arrival, so each slice's registers
-# must sit at the mean of the top's own, and the registers behind the top's descriptor pins at
-# the mean of the whole. Both take the bound that sign-off puts on port registers at one level
-# in ASAP7, the larger of 5% of the period and 30 ps.
+# must sit at the mean of the top's own: the specification (Clocking) holds the slices' mean
+# arrival within 5 ps of the top's registers' mean on the routed, extracted top at the slow and
+# the fast corner, and the check reads the typical corner too.
+# The registers behind the top's descriptor pins sit at the mean of the whole within the bound
+# that sign-off puts on port registers at one level in ASAP7, the larger of 5% of the period and
+# 30 ps.
+SLICE_OFFSET_PS = 5.0
 OFFSET_SHARE = 0.05
 OFFSET_LEAST_PS = 30.0
 
@@ -118,6 +122,7 @@ def main():
     failures = []
     rows = []
     port_rows = []
+    offsets = []
     inputs = set()
     for level in args.levels:
         for corner in args.corners:
@@ -144,8 +149,10 @@ def main():
             for name in ["top"] + slices:
                 rows.append((level, corner, name, groups[name]))
                 offset = groups[name][2] - groups["top"][2]
-                if name != "top" and abs(offset) > bound:
-                    failures.append(f"{name} {corner}: mean arrival {offset:+.1f} ps from the top's registers, bound {bound:.1f} ps")
+                if name != "top":
+                    offsets.append((corner, name, offset))
+                if name != "top" and abs(offset) > SLICE_OFFSET_PS:
+                    failures.append(f"{name} {corner}: mean arrival {offset:+.1f} ps from the top's registers, bound {SLICE_OFFSET_PS:.1f} ps")
 
             if not ports:
                 failures.append(f"top {corner}: no register found behind the descriptor pins")
@@ -165,6 +172,13 @@ def main():
             continue
         count, low, mean, high = figures
         print(f"{level:<6} {corner:<6} {group:<12} {count:>6} {low:>7.1f} {mean:>7.1f} {high:>7.1f} {high - low:>7.1f}")
+    if offsets:
+        print()
+        print(f"{'corner':<8} slices' mean arrival against the top's registers' mean (ps), bound {SLICE_OFFSET_PS:.1f}")
+        for corner in args.corners:
+            row = [(name, offset) for at, name, offset in offsets if at == corner]
+            if row:
+                print(f"{corner:<8} " + " ".join(f"{name[2:]} {offset:+.1f}" for name, offset in row))
     if port_rows:
         print()
         print(f"{'corner':<6} {'port registers':>14} {'mean':>7} {'bound':>7} {'over':>5}   worst")
@@ -179,7 +193,8 @@ def main():
     summary = ", ".join(f"{level} {corner} {figures[2]:.1f} ps mean, {figures[3] - figures[1]:.1f} ps skew"
                         for level, corner, group, figures in rows if group == "all")
     print(f"PASS clock tree: {summary}; every register clocked"
-          + ("; slices at the top's mean and descriptor registers at the whole's, within the bound" if "top" in args.levels else ""))
+          + (f"; slices within {SLICE_OFFSET_PS:.0f} ps of the top's registers (worst {max(abs(o) for _, _, o in offsets):.1f} ps) "
+                 "and descriptor registers at the whole's mean within the bound" if offsets else ""))
 
 
 main()

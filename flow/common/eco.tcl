@@ -29,35 +29,45 @@ proc eco_stronger_master {master steps dont_use} {
 }
 
 # Drivers of signal nets whose sinks see a slow edge at the slow corner go one drive strength up
-# a pass. The wires stay as extracted, so the timer's figures hold while only masters change.
-# Returns the count of steps and the nets left over the limit at the strongest drive.
-proc eco_drive_up {slew_limit passes steps dont_use} {
+# a pass, and the passes go on until no pin is over the limit or no driver over it can go up. A
+# fixed count of three passes left release-3's top with a BUFx8 over a 230 um wire that a further
+# pass would have taken up. The wires stay as extracted, so the timer's figures hold while only
+# masters change. Returns the count of steps and the nets left over the limit, each with its
+# driver's master, or "port" or the block's master where no cell of this level drives it.
+proc eco_drive_up {slew_limit steps dont_use} {
     set db [ord::get_db]
     set_max_transition $slew_limit [current_design]
     set drive_steps 0
     set slew_left {}
-    for {set pass 0} {$pass < $passes} {incr pass} {
-        utl::redirectStringBegin
-        report_check_types -max_slew -violators -corner slow -digits 1
-        set report [utl::redirectStringEnd]
+    # each pass takes every driver over the limit one step up, so the steps bound the passes
+    for {set pass 0} {$pass <= [llength $steps]} {incr pass} {
         set drivers {}
-        foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
-            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-            if {$pin eq ""} continue
-            set net [[sta::sta_to_db_pin $pin] getNet]
-            if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        set undriven {}
+        foreach net [eco_slew_nets] {
+            set driver ""
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
-                    dict set drivers [$iterm getInst] [$net getName]
+                    set driver [$iterm getInst]
                 }
+            }
+            # a slice drives many nets, and each is listed
+            if {$driver eq ""} {
+                dict set undriven [$net getName] port
+            } else {
+                dict lappend drivers $driver [$net getName]
             }
         }
         set slew_left {}
+        dict for {net master} $undriven {
+            lappend slew_left "$net ($master)"
+        }
         set changed 0
-        dict for {inst net} $drivers {
+        dict for {inst nets} $drivers {
             set stronger [eco_stronger_master [[$inst getMaster] getName] $steps $dont_use]
             if {$stronger eq ""} {
-                lappend slew_left "$net ([[$inst getMaster] getName])"
+                foreach net $nets {
+                    lappend slew_left "$net ([[$inst getMaster] getName])"
+                }
                 continue
             }
             $inst swapMaster [$db findMaster $stronger]
@@ -68,6 +78,55 @@ proc eco_drive_up {slew_limit passes steps dont_use} {
         if {!$changed} break
     }
     return [list $drive_steps $slew_left]
+}
+
+# Signal nets with a pin over the design's slew limit at any corner.
+proc eco_slew_nets {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 1
+    set report [utl::redirectStringEnd]
+    set nets {}
+    foreach {line name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $report] {
+        # a cell's name keeps its brackets escaped, a block's bus pin does not
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {[llength $pin] == 0} {
+            set pin [get_pins -quiet $name]
+        }
+        if {[llength $pin] == 0} {
+            set port [get_ports -quiet $name]
+            if {[llength $port] == 0} {
+                error "slew report names $name, which is neither pin nor port"
+            }
+            set net [[sta::sta_to_db_port $port] getNet]
+        } else {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        }
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        dict set nets $net 1
+    }
+    return [dict keys $nets]
+}
+
+# The stage stops where a pin is still over sign-off's slew limit once its repair is done, except
+# on the nets given, which the repair has split and whose new wires are not yet routed.
+proc eco_require_slew {signoff_limit repair_limit split_nets report_file} {
+    set_max_transition $signoff_limit [current_design]
+    set over {}
+    foreach net [eco_slew_nets] {
+        if {[lsearch -exact $split_nets $net] < 0} {
+            lappend over [$net getName]
+        }
+    }
+    set_max_transition $repair_limit [current_design]
+    set channel [open $report_file w]
+    puts $channel "nets over sign-off's slew limit of $signoff_limit ps after the repair: [llength $over]"
+    foreach name $over {
+        puts $channel "  $name"
+    }
+    close $channel
+    if {[llength $over]} {
+        error "[llength $over] nets over the slew limit of $signoff_limit ps after the ECO's repair: [lrange $over 0 9]"
+    }
 }
 
 # Setup: the resizer sizes and swaps flavours. Its buffering stays off, since rebuffering stopped

@@ -1,7 +1,8 @@
 # Settings of the timing ECO that the slice and the top share. Each level sets its own
 # eco_hold_margin after sourcing this file.
 set eco_slew_limit 260
-set eco_drive_passes 3
+# sign-off's slew limit at the slow corner, which no pin may exceed once the ECO's repair is done
+set eco_signoff_slew_limit 320
 set eco_drive_steps {p33 p5 p67 1 2 3 4 5 6 8 10 12 13 14 16 20 24}
 # their slow and fast views differ in arcs, and the timer crashes after such a swap
 set eco_setup_keep {HA* XNOR2* XOR2*}

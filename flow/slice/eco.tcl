@@ -27,7 +27,8 @@ write_report $reports/eco_before.rpt {
     report_corners {slow fast}
 }
 
-lassign [eco_drive_up $eco_slew_limit $eco_drive_passes $eco_drive_steps $dont_use] drive_steps slew_left
+lassign [eco_drive_up $eco_slew_limit $eco_drive_steps $dont_use] drive_steps slew_left
+eco_require_slew $eco_signoff_slew_limit $eco_slew_limit {} $reports/eco_slew.rpt
 eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
 lassign [eco_changed_masters $masters_before] swaps resized
 

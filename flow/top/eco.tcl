@@ -30,17 +30,25 @@ foreach net [sta::find_all_clk_nets] {
         }
     }
 }
-lassign [eco_drive_up $eco_slew_limit $eco_drive_passes $eco_drive_steps $dont_use] drive_steps slew_left
+lassign [eco_drive_up $eco_slew_limit $eco_drive_steps $dont_use] drive_steps slew_left
 
 # A net still over the slew limit at the strongest drive is a long wire to one load, and a
 # buffer half way along it halves the wire behind each driver. The first ECO'd top left 348 ps
-# at pnrsp_pn[2]'s D pin behind a BUFx16f over 35.7 fF (sign-off's limit is 320 ps). Nets that a
-# slice drives are left, since the slice's own view gives their drive.
+# at pnrsp_pn[2]'s D pin behind a BUFx16f over 35.7 fF (sign-off's limit is 320 ps). A slice's
+# output pin keeps the drive that its view gives, so a net that a slice drives gets its buffer
+# at the slice's pin, where the slice's driver sees only the stub to it: in top-t4 slice 5's
+# cfgup_data[167] reached a cell 75 um away at 322.1 ps.
 set split_cells {}
 set split_nets {}
 foreach entry $slew_left {
-    set net [$block findNet [lindex $entry 0]]
-    if {$net eq "NULL"} continue
+    # the entry is "name (master)", and a name keeps its escaped brackets as the database spells it
+    if {![regexp {^(\S+) \(} $entry -> name]} {
+        error "unread entry of the drive-up: $entry"
+    }
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "the drive-up names $name, which is no net"
+    }
     set driver ""
     set loads {}
     foreach iterm [$net getITerms] {
@@ -50,11 +58,16 @@ foreach entry $slew_left {
             lappend loads $iterm
         }
     }
-    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || [llength $loads] != 1} continue
-    set from [[$driver getInst] getBBox]
-    set to [[[lindex $loads 0] getInst] getBBox]
-    set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
-    set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+    if {$driver eq "" || [llength $loads] != 1} continue
+    set from [$driver getBBox]
+    set to [[lindex $loads 0] getBBox]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+        set x [expr {([$from xMin] + [$from xMax]) / 2}]
+        set y [expr {([$from yMin] + [$from yMax]) / 2}]
+    } else {
+        set x [expr {([$from xMin] + [$from xMax] + [$to xMin] + [$to xMax]) / 4}]
+        set y [expr {([$from yMin] + [$from yMax] + [$to yMin] + [$to yMax]) / 4}]
+    }
     set name eco_split_[llength $split_cells]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_split_buffer] $name]
     $buffer setLocation $x $y
@@ -69,6 +82,11 @@ foreach entry $slew_left {
     lappend split_nets $net $new_net
 }
 sta::delays_invalid
+set split_from {}
+foreach {net new_net} $split_nets {
+    lappend split_from $net
+}
+eco_require_slew $eco_signoff_slew_limit $eco_slew_limit $split_from $reports/eco_slew.rpt
 set_dont_touch [get_cells $clock_cells]
 eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
 unset_dont_touch [get_cells $clock_cells]

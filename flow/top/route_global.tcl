@@ -85,12 +85,20 @@ foreach inst $clock_cells {
 # slices' din_valid and dout_credit pins, whose setup slack (10 to 40 ps) lies within its margin.
 # Legalising the repair's buffers and the incremental route after it cost the main build's
 # top 21.8 ps of setup at slow after a repair that had ended at its margin (top-cts-8). The repair
-# is taken round again on the legalised, rerouted top while any setup or hold endpoint misses.
+# is taken round again on the legalised, rerouted top while any setup or hold endpoint misses or
+# any pin is over the slew limit.
+# Design repair runs in every round with the floorplan's longest wire (Floorplan, Top, Long wires):
+# release-3 repaired it in the first round only, and its top reached detailed routing with the
+# 230 um net to pnrsp_pn[42]'s D pin at 319 ps on these parasitics behind a BUFx8, which setup
+# repair had sized after that round; extraction read 336 ps there against sign-off's 320 ps.
+proc slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -digits 1
+    return [llength [regexp -all -inline -line {\(VIOLATED\)$} [utl::redirectStringEnd]]]
+}
 for {set round 1} {$round <= 3} {incr round} {
     global_route -start_incremental
-    if {$round == 1} {
-        repair_design -slew_margin 20 -cap_margin 20
-    }
+    repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin -max_wire_length $route_max_wire_length
     repair_timing -setup -repair_tns 100 -setup_margin $route_setup_margin -skip_gate_cloning -skip_buffer_removal
 
     # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
@@ -107,9 +115,10 @@ for {set round 1} {$round <= 3} {incr round} {
     estimate_parasitics -global_routing
     set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
     set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    puts [format "repair round %d: setup worst %.1f ps, hold worst %.1f ps, overflow %d" \
-        $round $setup_worst $hold_worst $repair_overflow]
-    if {$setup_worst >= 0 && $hold_worst >= 0} break
+    set slew_over [slew_violators]
+    puts [format "repair round %d: setup worst %.1f ps, hold worst %.1f ps, pins over the slew limit %d, overflow %d" \
+        $round $setup_worst $hold_worst $slew_over $repair_overflow]
+    if {$setup_worst >= 0 && $hold_worst >= 0 && !$slew_over} break
 }
 foreach inst $clock_cells {
     $inst setDoNotTouch 0
@@ -137,6 +146,7 @@ write_report $reports/route_global_paths.rpt {
     }
     report_checks -corner slow -path_delay max -fields {slew cap fanout} -digits 1
     report_checks -corner fast -path_delay min -fields {slew cap fanout} -digits 1
+    report_check_types -max_slew -max_capacitance -violators
 }
 set channel [open $reports/route_global_summary.rpt w]
 puts $channel "global route overflow: $overflow, after repair: $repair_overflow"

@@ -160,6 +160,10 @@ set cts_clock_layers M4-M7
 set route_layer_adjustments $cts_layer_adjustments
 set route_clock_layers $cts_clock_layers
 set route_setup_margin 45
+# Design repair on global-route parasitics aims this share (%) below the slew and load limits, and
+# splits signal wires longer than this (um): see Floorplan, Top, Long wires in the specification.
+set route_slew_margin 20
+set route_max_wire_length 150
 # Hold is repaired to the tree's margin. Once the tree is repaired to 10 ps, some 4,700 scan links
 # between neighbouring flops of one leaf sit 10 to 20 ps above hold at the fast corner, and a 20 ps
 # margin here took them all into repair, which then ran for more than an hour.
