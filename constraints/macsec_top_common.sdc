@@ -25,6 +25,12 @@ if {[info exists tap_master]} {
     }
 }
 
+# slew limit
+# The cell libraries hold their pins to 320 ps, and the slices' views carry no limit, so this
+# line is what holds the slices' input pins to it in every mode, in the flow's repair as in
+# sign-off's electrical check.
+set_max_transition 320 [current_design]
+
 # port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]

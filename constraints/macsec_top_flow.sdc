@@ -55,9 +55,3 @@ set_clock_uncertainty -hold 20 [get_pins u_slice_*/clk]
 set_input_delay {*}$outside -max [expr {$descriptor_out + 27}] [get_ports dout*_credit]
 set_input_delay {*}$outside -min 12 [get_ports dout*_credit]
 
-# Sign-off's slew limit of 320 ps stands in the cell libraries, and the slices' views carry none,
-# so without this line no repair saw the slices' input pins: release-3's routed top had 141 slice
-# pins and one cell pin over 320 ps at the slow corner on 88 nets (cfgbc_data 96 of them, pnrsp_pn
-# 23, up to 561 ps, scan_en up to 1.33 ns), and the slice's first cell takes that edge. The
-# design's limit holds them to it too.
-set_max_transition 320 [current_design]

@@ -150,7 +150,6 @@ The egress pipeline and every crypto engine must therefore be reset together wit
 After reset each output link holds 8 credits, so each engine must accept 8 descriptors.
 
 ``trst_n`` must be released while ``tms`` is high or at a falling edge of ``tck``, as IEEE 1149.1 requires.
-Interface does not yet state this rule (``trst_release_rule`` in Open items).
 A TAP reset leaves the traffic running and withdraws a BIST request (Test access, BIST).
 
 In ``test_mode`` the synchronizer is bypassed and ``rst_n`` reaches the core's reset registers directly, so the tester drives it.
@@ -194,8 +193,12 @@ latency, descriptor in to descriptor out,     14 ``clk`` cycles       ``test=wor
 without contention                                                    ``bench_latency_cycles`` (top-xbar-1)
 latency goal                                  at most 15 cycles       the specification's limits
 throughput per slice, without contention      1 descriptor a cycle    ``test=workload``, 1,000 per 1,000 cycles
-throughput, all slices on random banks        933 per 1,000 cycles    ``test=contended`` (top-xbar-1)
+throughput, all slices on random banks        0.906 a cycle           cycle model at depth 59 (Protocol models),
+                                                                      not measured by the testbench
+throughput, ``test=contended`` load           933 per 1,000 cycles    ``test=contended`` (top-xbar-1)
 ============================================  ======================  ===============================================
+
+The load of ``test=contended`` is not random banks alone, because about one descriptor in 32 goes to one of two fixed interfaces, one of them unmapped, and draws no PN.
 
 The second pass of the crossbar's match took one of the two spare cycles, and the one left between 14 and 15 is kept for a register that timing closure may add on the spine (Specification, Latency).
 A stage added to the crossbar or to the slices' inputs adds its cycles to the latency, and this table must then be read again from the bench.
@@ -336,8 +339,8 @@ Test
 ==================================  ==========================================================================================
 Item                                Figure
 ==================================  ==========================================================================================
-``trst_release_rule``               The ``trst_n`` crossing rests on IEEE 1149.1's release rule, which Interface does not
-                                    state.
+``trst_release_rule``               The ``trst_n`` crossing rests on IEEE 1149.1's release rule (Interface, Reset), which
+                                    no check decides.
 ``bist_status_reconvergence``       A BIST_STATUS capture can read busy and done both low for one ``tck`` cycle.
 ``bist_rerequest``                  Found by reading the RTL, untested: a BIST request raised again during a running march
                                     reports that march's result.

@@ -91,7 +91,8 @@ Bits       Field          Function
 284        rekey          a PN was drawn and equals the SA's rekey threshold
 283        xpn            the SA uses 64-bit extended packet numbering
 282:273    sa             SA index (bits 2:0 are the PN bank)
-272:209    pn             packet number (bits 63:32 are 0 for a 32-bit SA)
+272:209    pn             packet number (bits 63:32 are 0 for a 32-bit SA unless
+                          ``exhausted`` is set)
 208:145    sci            secure channel identifier
 144:138    tci            SecTAG TCI and AN bits: ES, SC, SCB, E, C, AN[1:0] (bit 144 is ES)
 137:132    sl             SecTAG short length: ``length`` - 12 when ``length`` is 12 to 59, else 0
@@ -117,8 +118,9 @@ Bits       Field          Function
 284:283    table          copy of the request's ``table``
 282:273    address        copy of the request's ``address``
 272:255    tag            copy of the request's ``tag``
-254:127    data           a read: the word read (PN table: bits 63:0, upper bits 0);
-                          a write: the word written; 0 with ``error``
+254:127    data           the word read, or for a write the word as the table stores it, and
+                          0 with ``error`` (SecY map and ``thresh32`` in bits 31:0, PN table
+                          and ``thresh64`` in bits 63:0, upper bits 0)
 126:93     zero           0
 92:89      seq            as for frames
 88:0       zero           0
@@ -181,6 +183,7 @@ Reset
 -----
 
 ``rst_n`` low for at least 8 ``clk`` cycles resets the core: every slice, the crossbar, the configuration path and the BIST control.
+After ``rst_n`` falls, ``din<s>_ready`` and ``dout<s>_valid`` are low from the third ``clk`` edge, and a transfer before that edge is dropped with the descriptors in flight.
 After ``rst_n`` rises, each slice writes every SecY map entry and secure channel entry invalid (all zeros) and every PN entry exhausted (all ones), and only then raises ``din<s>_ready``, after the fixed number of cycles given in Specification (Clear after a core reset).
 A core reset alone leaves the TAP as it was, and a request for BIST that is pending when the core leaves reset is not started until the TAP has withdrawn and raised it again.
 
@@ -189,6 +192,7 @@ It leaves the core and its tables as they were and never starts BIST.
 Because the request falls, it counts as a withdrawal: a BIST that has not started is cancelled, and a march in progress runs to its end (the cleared background included) before the slices take traffic again, without ``done``.
 Test-Logic-Reset reached through ``tms`` has the same effect.
 Its minimum length is one ``tck`` period.
+``trst_n`` must rise while ``tms`` is high or at a falling edge of ``tck`` (IEEE 1149.1).
 
 Slice ports
 -----------
@@ -205,7 +209,7 @@ Port                        Dir    Width  Function
 ``pnreq_valid``             out    1      PN request to the crosspoint queue (this slice, ``pnreq_bank``)
 ``pnreq_bank``              out    3      bank, SA index bits 2:0
 ``pnreq_row``               out    7      row, SA index bits 9:3
-``pnreq_xpn``               out    1      the SA uses 64-bit PNs
+``pnreq_xpn``               out    1      the SA uses 64-bit PNs, 0 for a PN read
 ``pnreq_read``              out    1      read the PN without drawing one
 ``pnreq_tag``               out    6      reorder-buffer entry, returned with the response
 ``pnreq_credit``            in     8      one credit returned for the queue of bank b in bit b
@@ -227,7 +231,7 @@ Port                        Dir    Width  Function
 ``cfgup_valid``             out    1      beat of a configuration write toward the top
 ``cfgup_last``              out    1      last of the five beats
 ``cfgup_data``              out    32     beat 0: table in bits 31:30, address in bits 29:20; beats 1 to 4: data, low word first
-``cfgup_ready``             in     1      the top takes the beat
+``cfgup_ready``             in     1      the top takes a beat at an edge at which ``cfgup_valid`` and ``cfgup_ready`` are both high, and ``cfgup_valid`` and ``cfgup_data`` hold until then
 ``cfgbc_valid``             in     1      configuration write broadcast to every slice, one cycle
 ``cfgbc_src``               in     3      slice that sent the write
 ``cfgbc_table``             in     2      table

@@ -169,7 +169,7 @@ The responses carry the tag but no source, so the top selects each requester's r
 
 Contended throughput follows the reorder buffer's depth.
 The figures by depth, with all slices loaded and banks drawn at random, come from the project's cycle model and are given in Protocol models.
-The figure at the built depth is to be measured by ``test=contended``.
+The bench's ``test=contended`` load also sends about one descriptor in 32 to two fixed interfaces, so the figure that it measures (Integration) is not this load's.
 Without contention (the banks requested by the eight slices form a permutation in each cycle) each slice sustains one descriptor per cycle.
 
 .. list-table:: Order of PN requests
@@ -272,7 +272,9 @@ The head entry leaves when it is complete and the slice holds a link credit.
 The SRAM words of the head and of the entry behind it are read ahead, so a descriptor leaves in the cycle after its PN lands and consecutive entries leave in consecutive cycles.
 An SRAM row is not read at the edge that writes it, since the model returns an unknown word for that case.
 
-For an entry that draws a PN, the release follows from the edge ``q`` at which the top's request register toward the bank is loaded with its request.
+An entry that needs no PN (a miss, a read of a lookup table or a register, or an erroneous access) is loaded into the ``dout_*`` registers at edge 6 (Slice pipeline) when the entry ahead of it was loaded at an earlier edge and the slice holds a link credit in the cycle before edge 6, and otherwise at the first later edge at which both hold.
+
+For an entry that draws or reads a PN, the release follows from the edge ``q`` at which the top's request register toward the bank is loaded with its request.
 The ``dout_*`` registers are loaded with it at edge ``q`` + 6 when the entry ahead of it was loaded at an earlier edge and the slice holds a link credit in the cycle before edge ``q`` + 6.
 Otherwise they are loaded at the first later edge at which both hold.
 The slice holds a link credit in a cycle when the descriptors loaded into ``dout_*`` since the reset are fewer than 8 plus the cycles before this one in which ``dout_credit`` was high.
@@ -306,7 +308,7 @@ T+4         ``cfgbc_valid``
 
 A write with an error is answered at once and not sent.
 
-Each slice drops ``din_ready`` for one cycle after it registers a broadcast and writes each lookup table when that empty slot reaches the table, because the tables have one port.
+``din_ready`` of each slice is low in the second cycle after ``cfgbc_valid``, and the slice writes each lookup table when that empty slot reaches the table, because the tables have one port.
 A broadcast write therefore costs one input cycle in each slice, whatever table it addresses.
 All eight copies of a table change at the same offset from the broadcast.
 The owning bank applies a PN write in the slot that the top kept free of grants in the broadcast cycle, and all slices update their copies of a written register.
@@ -565,7 +567,7 @@ The reset needs no ``tck`` edge, since the TAP's flops are reset asynchronously,
 
 With both resets together each domain behaves as it would alone.
 The core leaves reset with the request low, or takes a high request as seen, so no BIST starts until the TAP raises the request again, whichever reset ends first.
-A request that rises within two ``clk`` cycles before the core leaves reset may be taken as new or as seen, and the outcome is free.
+A request that rises within two ``clk`` cycles before edge 0 of the clear (Clear after a core reset) may be taken as new or as seen, and the outcome is free.
 A ``done`` or ``busy`` that falls at a core reset reaches the TAP two ``tck`` cycles later, and a capture in between may show the old value.
 
 Clear after a core reset
@@ -585,7 +587,9 @@ writes of the 256-entry tables, within the slice's 264           256
 ===============================================================  =====
 
 The clear holds only the input link.
-A slice's ``bist_idle`` stays low during the clear, so a BIST request that the TAP raises during it starts the march after the clear, and ``din<s>_ready`` then stays low for the run.
+A slice's ``bist_idle`` stays low during the clear.
+A BIST request that the TAP raises at Update-DR between edge 0 and edge 261 starts the march after the clear, and ``din<s>_ready`` stays low for the run.
+A later request may let ``din<s>_ready`` rise for a few cycles first, and the descriptors taken in them are drained before the march.
 Without such a request, ``din<s>_ready`` rises exactly at edge 266, and the testbench checks that after every core reset.
 
 Floorplan
