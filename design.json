@@ -64,16 +64,16 @@
     "plusargs": [
       "+test=workload",
       "+test=contended,schedule",
-      "+test=shared_sa",
-      "+test=credit_starve",
+      "+test=shared_sa,credit_starve",
       "+test=config",
       "+test=config_pn",
-      "+test=config_held",
+      "+test=config_held,write_order",
       "+test=pn_write_congested,pn_write_contended",
       "+test=reset,reset_credits",
       "+test=reset_bist",
       "+test=bist,bist_drain",
-      "+test=bist_fault +fakeram7_256x32_addr_stuck0=3 +fakeram_256x128_addr_stuck0=5 +fakeregfile_128x64_addr_stuck0=2 +fakeregfile_64x64_addr_stuck0=1"
+      "+test=bist_fault +fakeram7_256x32_addr_stuck0=3 +fakeram_256x128_addr_stuck0=5 +fakeregfile_128x64_addr_stuck0=2 +fakeregfile_64x64_addr_stuck0=1",
+      "+test=bist_rerequest +fakeregfile_64x64_addr_stuck0=1 +fakeregfile_64x64_addr_stuck0_from_ns=2400"
     ]
   },
   "spec": "doc/specification.rst",

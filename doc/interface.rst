@@ -238,7 +238,7 @@ Port                        Dir    Width  Function
 ``cfgbc_addr``              in     10     address
 ``cfgbc_data``              in     128    data
 ``bist_hold``               in     1      drop ``din_ready`` and finish the traffic in flight
-``bist_idle``               out    1      nothing is in flight and the tables are not being cleared
+``bist_idle``               out    1      ``din_ready`` is low, nothing is in flight, the clear's table writes have ended, and no march is running or holding ``bist_done``
 ``bist_run``                in     1      run the march on the six SRAMs; held until ``bist_done`` is seen
 ``bist_done``               out    1      the march has ended; low again once ``bist_run`` falls
 ``bist_fail``               out    6      fail of macro k (see the TAP's macro numbering), kept until the next run

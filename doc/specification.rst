@@ -430,10 +430,14 @@ At 21 operations a word on the 256-word tables a run takes about 5,400 cycles (4
 
 A withdrawal before the march has started cancels the run.
 A march that has started runs to its end, so a table is never left with march data, and a withdrawal during the march returns the slices to traffic at its end without raising ``done``.
+A slice reports ``bist_idle`` only while its BIST control is idle, so a request raised again during such a march starts its own march after that one has ended.
 The status register's ``busy`` bit is high from the core's taking of a request until ``done`` rises or the request is withdrawn.
 The fail bits read 0 from the start of a run until its ``done``, and after a core reset.
-The fail bits cross into ``tck`` without a synchronizer, because they change only while a valid flag is clear.
-That flag, ``done`` and ``busy`` each cross through a two-stage synchronizer, and the flag gates the fail bits in the status register.
+The status crosses into ``tck`` as a run flag and a valid flag, each through a two-stage synchronizer.
+The pair is coded so that every change of status changes one bit (idle 00, busy 01, done 11, and from done back to busy for a new run), so a capture reads the status from before or after a change and never a mix of the two.
+The valid flag rises one ``clk`` cycle after the fail bits are loaded and stays set after the withdrawal.
+It gates the fail bits in the status register, and ``done`` reads 1 only while the request stands and the TAP has seen the core busy with it.
+The fail bits cross without a synchronizer, because they change only while the valid flag is clear.
 
 TAP
 ~~~
@@ -568,7 +572,7 @@ The reset needs no ``tck`` edge, since the TAP's flops are reset asynchronously,
 With both resets together each domain behaves as it would alone.
 The core leaves reset with the request low, or takes a high request as seen, so no BIST starts until the TAP raises the request again, whichever reset ends first.
 A request that rises within two ``clk`` cycles before edge 0 of the clear (Clear after a core reset) may be taken as new or as seen, and the outcome is free.
-A ``done`` or ``busy`` that falls at a core reset reaches the TAP two ``tck`` cycles later, and a capture in between may show the old value.
+A ``done`` or ``busy`` that falls at a core reset reaches the TAP two ``tck`` cycles later, and a capture in between may show the old value, or ``busy`` in place of an old ``done``.
 
 Clear after a core reset
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -587,7 +591,7 @@ writes of the 256-entry tables, within the slice's 264           256
 ===============================================================  =====
 
 The clear holds only the input link.
-A slice's ``bist_idle`` stays low during the clear.
+A slice's ``bist_idle`` stays low during the clear and rises at edge 265, once the table writes have ended, and it stays high only while ``din_ready`` is low.
 A BIST request that the TAP raises at Update-DR between edge 0 and edge 261 starts the march after the clear, and ``din<s>_ready`` stays low for the run.
 A later request may let ``din<s>_ready`` rise for a few cycles first, and the descriptors taken in them are drained before the march.
 Without such a request, ``din<s>_ready`` rises exactly at edge 266, and the testbench checks that after every core reset.

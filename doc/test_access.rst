@@ -156,6 +156,24 @@ Bit          Name          Meaning
 2 + m        fail ``m``    SRAM ``m`` failed the last completed march
 ===========  ============  =========================================================================
 
+``done`` and ``busy`` come from a two-bit status that the core changes one bit at a time, and the fail bits are loaded a ``clk`` cycle before the status can read done.
+A capture therefore reads the status from before or from after each transition, never a mix of the two.
+
+==========================  ============================================================
+Transition                  A capture reads
+==========================  ============================================================
+request taken by the core   the status before it (``done`` 0, ``busy`` 0, and the fail
+                            bits of the last run or 0), then ``done`` 0, ``busy`` 1 and
+                            fail bits 0
+end of the march            ``done`` 0, ``busy`` 1 and fail bits 0, then ``done`` 1,
+                            ``busy`` 0 and the fail bits of the march
+withdrawal after ``done``   ``done`` 0, ``busy`` 0 and the fail bits kept, from the
+                            first capture after the Update-DR
+withdrawal before ``done``  ``done`` 0, ``busy`` 1 and fail bits 0, then all 0
+core reset                  the old status, or ``busy`` 1 in place of an old ``done``,
+                            then all 0
+==========================  ============================================================
+
 SRAM ``m`` is ``6 * s + k`` in slice ``s``, so slice ``s`` holds bits ``6 * s + 2`` to ``6 * s + 7`` of the register.
 
 ===  =========================  ======================  ====================================  =========  ======
@@ -210,9 +228,6 @@ At 1.125 GHz and 50 MHz that is 242 ``tck`` cycles after Update-DR (bist-sequenc
 Polling with one IR and one DR scan of BIST_STATUS (65 cycles a read) saw ``done`` on the fifth read in ``sim-bist-top`` (checks-final).
 With another ``clk`` period the wait scales with it, whereas polling until ``done`` reads 1 does not depend on the ratio of the clocks.
 
-Poll on ``done`` alone.
-``busy`` falls one ``clk`` cycle before ``done`` rises, and each crosses into ``tck`` through its own synchronizer, so for one ``tck`` cycle at the end of a march a capture can read both at 0 (``bist_status_reconvergence`` in ``signoff/pending``).
-
 Sequence in the core
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -233,8 +248,7 @@ PN bank macros end                              2,713
 SecY map and secure channel macros end          5,401
 every slice's ``bist_done`` registered          5,403
 in the top
-``busy`` falls                                  5,404
-``done`` rises                                  5,405
+``busy`` falls and ``done`` rises               5,405
 ``done`` seen by the TAP                        + 2 ``tck``  two-stage synchronizer
 ==============================================  ===========  ==============================
 

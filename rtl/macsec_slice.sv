@@ -279,6 +279,8 @@ module macsec_slice
     .alloc_sa        (alloc_sa),
     .alloc_xpn       (alloc_xpn),
     .alloc_read      (alloc_read),
+    .alloc_write     (send_valid),
+    .own_applied     (own_applied),
     .rob_wen         (rob_wen),
     .rob_waddr       (rob_waddr),
     .rob_wdata       (rob_wdata),

@@ -63,7 +63,8 @@ module slice_bist_ctrl (
     endcase
   end
 
-  // every core reset clears the tables that traffic reads
+  // every core reset clears the tables that traffic reads. bist_idle is low
+  // outside IDLE, so that a new run waits for a march cut short to end.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= CLEAR;
@@ -77,7 +78,7 @@ module slice_bist_ctrl (
       clearing <= (state_next == CLEAR);
       sram_run <= (state_next == MARCH) || (state_next == DONE);
       bist_done <= (state_next == DONE);
-      bist_idle <= traffic_idle && (state_next != CLEAR);
+      bist_idle <= traffic_idle && (state_next == IDLE);
       accept_enable <= (state_next == IDLE) && !bist_hold;
     end
   end

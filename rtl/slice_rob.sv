@@ -16,6 +16,8 @@ module slice_rob
   input  logic [9:0]          alloc_sa,
   input  logic                alloc_xpn,
   input  logic                alloc_read,
+  input  logic                alloc_write,
+  input  logic                own_applied,
 
   output logic                rob_wen,
   output logic [TAG_W-1:0]    rob_waddr,
@@ -119,13 +121,27 @@ module slice_rob
       pn_entry[land_tag] <= {land_rekey, land_exhausted, land_pn};
   end
 
+  // a write's entry completes when this slice applies it from the
+  // broadcast. The slice holds one write at a time.
+  logic                   alloc_done;
+  logic [TAG_W-1:0]       write_tag;
+
+  assign alloc_done = !alloc_need_pn && !alloc_write;
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid && alloc_write)
+      write_tag <= alloc_tag;
+  end
+
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < ROB_DEPTH; entry++) begin
       if (!rst_n)
         done[entry] <= 1'b0;
       else if (alloc_valid && alloc_tag == TAG_W'(entry))
-        done[entry] <= !alloc_need_pn;
+        done[entry] <= alloc_done;
       else if (land_valid && land_tag == TAG_W'(entry))
+        done[entry] <= 1'b1;
+      else if (own_applied && write_tag == TAG_W'(entry))
         done[entry] <= 1'b1;
     end
   end
@@ -171,13 +187,15 @@ module slice_rob
 
   always_comb begin
     if (alloc_valid && alloc_tag == head)
-      stay_done = !alloc_need_pn;
+      stay_done = alloc_done;
     else
-      stay_done = head_done;
+      stay_done = head_done || (own_applied && write_tag == head);
     if (alloc_valid && alloc_tag == head_next)
-      move_done = !alloc_need_pn;
+      move_done = alloc_done;
     else
-      move_done = next_done || (land_valid && land_tag == head_next);
+      move_done = next_done
+                  || (land_valid && land_tag == head_next)
+                  || (own_applied && write_tag == head_next);
   end
 
   always_ff @(posedge clk) begin

@@ -52,9 +52,11 @@ module test_access (
   logic [3:0] instruction;
   logic [49:0] dr_shift;
   logic request;
-  logic done_tck;
-  logic busy_tck;
+  logic run_tck;
   logic fail_valid_tck;
+  logic busy_tck;
+  logic done_tck;
+  logic run_seen;
 
   bist_state_t bist_state;
   logic request_core;
@@ -62,8 +64,7 @@ module test_access (
   logic all_idle;
   logic all_done;
   logic [3:0] settle_count;
-  logic done_core;
-  logic busy_core;
+  logic run_core;
   logic fail_valid_core;
   logic [47:0] fail_core;
 
@@ -165,15 +166,27 @@ module test_access (
   end
 
   // status into tck
-  // fail_core is not synchronized. It changes only while fail_valid_core
-  // is low, and its copy is gated by the synchronized fail_valid_core.
+  // run_core and fail_valid_core step one bit at a time (idle 00, busy 01,
+  // done 11, and 01 again for a new run), so a capture reads the code from
+  // before or after a step. fail_core is not synchronized. It loads a cycle
+  // before fail_valid_core rises and changes only while that is low.
   sync_2ff #(
-    .WIDTH (3)
+    .WIDTH (2)
   ) u_status_sync (
     .clk (tap_clk),
-    .d   ({fail_valid_core, busy_core, done_core}),
-    .q   ({fail_valid_tck, busy_tck, done_tck})
+    .d   ({fail_valid_core, run_core}),
+    .q   ({fail_valid_tck, run_tck})
   );
+
+  assign busy_tck = run_tck && !fail_valid_tck;
+
+  // The code stays at done after a withdrawal, so done reads 1 only once the
+  // standing request has been seen busy.
+  always_ff @(posedge tap_clk) begin
+    run_seen <= request && (run_seen || busy_tck);
+  end
+
+  assign done_tck = fail_valid_tck && run_seen;
 
   // request into clk
   sync_2ff #(
@@ -209,8 +222,7 @@ module test_access (
       settle_count <= '0;
       bist_hold <= 1'b0;
       bist_run <= 1'b0;
-      done_core <= 1'b0;
-      busy_core <= 1'b0;
+      run_core <= 1'b0;
       fail_valid_core <= 1'b0;
     end else begin
       case (bist_state)
@@ -219,7 +231,7 @@ module test_access (
           if (request_core && !request_seen) begin
             bist_state <= HOLD;
             bist_hold <= 1'b1;
-            busy_core <= 1'b1;
+            run_core <= 1'b1;
             fail_valid_core <= 1'b0;
           end
         end
@@ -230,7 +242,7 @@ module test_access (
           if (!request_core) begin
             bist_state <= IDLE;
             bist_hold <= 1'b0;
-            busy_core <= 1'b0;
+            run_core <= 1'b0;
           end else if (settle_count == '1 && all_idle) begin
             bist_state <= MARCH;
             bist_run <= 1'b1;
@@ -242,21 +254,18 @@ module test_access (
             bist_state <= IDLE;
             bist_hold <= 1'b0;
             bist_run <= 1'b0;
-            busy_core <= 1'b0;
+            run_core <= 1'b0;
           end else if (all_done) begin
             bist_state <= DONE;
-            busy_core <= 1'b0;
           end
         end
 
         DONE: begin
-          done_core <= 1'b1;
           fail_valid_core <= 1'b1;
           if (!request_core) begin
             bist_state <= IDLE;
             bist_hold <= 1'b0;
             bist_run <= 1'b0;
-            done_core <= 1'b0;
           end
         end
 

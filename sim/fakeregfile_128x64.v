@@ -13,15 +13,20 @@ module fakeregfile_128x64 (
   reg [63:0] mem [0:127];
 
   // +fakeregfile_128x64_addr_stuck0=BIT holds that address bit at 0 on both ports, so two words share one row, a fault for BIST
+  // +fakeregfile_128x64_addr_stuck0_from_ns=NS holds it only from that time on, so that a later march meets a fault that an earlier one missed
   integer stuck_bit;
+  integer stuck_from_ns;
   reg [6:0] stuck_mask;
   wire [6:0] raddr;
   wire [6:0] waddr;
 
   initial begin
     stuck_mask = {7{1'b0}};
-    if ($value$plusargs("fakeregfile_128x64_addr_stuck0=%d", stuck_bit))
+    if ($value$plusargs("fakeregfile_128x64_addr_stuck0=%d", stuck_bit)) begin
+      if ($value$plusargs("fakeregfile_128x64_addr_stuck0_from_ns=%d", stuck_from_ns))
+        #(stuck_from_ns);
       stuck_mask[stuck_bit] = 1'b1;
+    end
   end
 
   assign raddr = raddr_in & ~stuck_mask;

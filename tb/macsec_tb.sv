@@ -62,6 +62,7 @@ module macsec_tb;
     longint order;
     bit draws;
     bit write;
+    bit rekey;
   } expect_t;
 
   string test_name;
@@ -201,6 +202,27 @@ module macsec_tb;
   bit configured;
   bit tap_released;
   bit started;
+
+  // write responses against the broadcasts that the other slices lose an input cycle to
+  bit order_watch;
+  bit [SLICES-1:0] order_writers;
+  longint response_edges [$];
+  longint lost_edges [$];
+
+  // rekey of one secure channel entry from an old SA (0) to a new one (1)
+  bit rekey_watch;
+  int rekey_secy;
+  int rekey_sa [2];
+  int rekey_an [2];
+  logic [63:0] rekey_start [2];
+  logic [63:0] rekey_low [2];
+  logic [63:0] rekey_high [2];
+  int rekey_count [2];
+  bit rekey_seen [longint];
+  longint rekey_switch_index [SLICES];
+  bit rekey_link_new [SLICES];
+  bit rekey_link_has [2][SLICES];
+  logic [63:0] rekey_link_last [2][SLICES];
 
   // request schedule: the issue choice, the crossbar's match and the release, as the specification states them
   localparam int RING = 1024;
@@ -370,6 +392,7 @@ module macsec_tb;
     e.identity = 0;
     e.xpn = 0;
     e.sa = 0;
+    e.rekey = 0;
 
     if (!map_word[31] || !sc_word[127]) begin
       e.word[286] = 1'b1;
@@ -382,7 +405,8 @@ module macsec_tb;
         sci[63:16] = src_mac;
       pn = model_pn[e.sa];
       exhausted = pn_exhausted(pn, e.xpn);
-      if (!exhausted)
+      e.rekey = rekey_watch && map_word[30:23] == 8'(rekey_secy);
+      if (!exhausted && !e.rekey)
         model_pn[e.sa] = pn + 64'd1;
       e.word[285] = exhausted;
       e.word[284] = !exhausted && pn == (e.xpn ? model_thresh64 : {32'h0, model_thresh32});
@@ -400,6 +424,14 @@ module macsec_tb;
         e.mask[284] = 1'b0;
         e.mask[272:209] = '0;
         rule_issued[e.sa]++;
+      end
+
+      // a frame on the switched entry may read it before or after the switch's broadcast
+      if (e.rekey) begin
+        e.mask[284] = 1'b0;
+        e.mask[282:273] = '0;
+        e.mask[272:209] = '0;
+        e.mask[139:138] = '0;
       end
     end
 
@@ -430,6 +462,7 @@ module macsec_tb;
     e.identity = 0;
     e.xpn = 0;
     e.sa = 0;
+    e.rekey = 0;
     result = '0;
 
     case (table_id)
@@ -536,6 +569,45 @@ module macsec_tb;
       rob_depth = int'(depth);
   endfunction
 
+  function automatic void check_rekey(int s, logic [DOUT_W-1:0] seen);
+    int sa;
+    int k;
+    logic [63:0] pn;
+    longint key;
+    sa = int'(seen[282:273]);
+    pn = seen[272:209];
+    if (sa == rekey_sa[0])
+      k = 0;
+    else if (sa == rekey_sa[1])
+      k = 1;
+    else begin
+      fail($sformatf("slice %0d: SA %h on the switched entry, neither the old %h nor the new %h", s, sa, rekey_sa[0], rekey_sa[1]));
+      return;
+    end
+    if (seen[139:138] !== 2'(rekey_an[k]))
+      fail($sformatf("slice %0d SA %h: AN %0d, the entry gives %0d", s, sa, seen[139:138], rekey_an[k]));
+    if (k == 0 && longint'(outputs_total[s]) > rekey_switch_index[s])
+      fail($sformatf("slice %0d: a frame sent after its own switch drew the old SA %h", s, sa));
+    if (k == 0 && rekey_link_new[s])
+      fail($sformatf("slice %0d: the old SA %h after the new SA %h on the same output", s, sa, rekey_sa[1]));
+    key = (longint'(sa) << 40) | longint'(pn[39:0]);
+    if (rekey_seen.exists(key))
+      fail($sformatf("slice %0d SA %h: PN %h issued twice", s, sa, pn));
+    rekey_seen[key] = 1;
+    if (rekey_link_has[k][s] && pn <= rekey_link_last[k][s])
+      fail($sformatf("slice %0d SA %h: PN %h after %h on the same output", s, sa, pn, rekey_link_last[k][s]));
+    if (seen[284] !== (pn == {32'h0, model_thresh32}))
+      fail($sformatf("slice %0d SA %h: rekey %b with PN %h", s, sa, seen[284], pn));
+    if (rekey_count[k] == 0 || pn < rekey_low[k])
+      rekey_low[k] = pn;
+    if (rekey_count[k] == 0 || pn > rekey_high[k])
+      rekey_high[k] = pn;
+    rekey_count[k]++;
+    rekey_link_last[k][s] = pn;
+    rekey_link_has[k][s] = 1;
+    rekey_link_new[s] |= k == 1;
+  endfunction
+
   function automatic void check_file(int s, logic [DOUT_W-1:0] seen);
     logic [299:0] f;
     logic [DOUT_W-1:0] mask;
@@ -575,6 +647,10 @@ module macsec_tb;
       check_rules(s, e, seen);
     if (e.identity)
       check_identity(s, seen[133:127]);
+    if (e.rekey)
+      check_rekey(s, seen);
+    if (order_watch && order_writers[s] && seen[287] === 1'b1 && seen[285] === 1'b1)
+      response_edges.push_back(edge_count);
     if (latency_on && edge_count - e.accepted > latency_max)
       latency_max = edge_count - e.accepted;
     if (file_q[s].size() != 0)
@@ -959,6 +1035,16 @@ module macsec_tb;
     present(s, transfer, 0);
   endtask
 
+  function automatic void note_lost_cycle();
+    bit lost;
+    lost = 1;
+    for (int s = 0; s < slice_count; s++)
+      if (!order_writers[s])
+        lost &= din_ready[s] === 1'b0;
+    if (lost)
+      lost_edges.push_back(edge_count);
+  endfunction
+
   always @(posedge clk) begin
     edge_count++;
     if (rst_n === 1'b0)
@@ -974,6 +1060,8 @@ module macsec_tb;
     if (judging)
       for (int s = 0; s < slice_count; s++)
         slice_edge(s);
+    if (order_watch && judging && rst_n === 1'b1)
+      note_lost_cycle();
     if (rst_n !== 1'b1)
       schedule_reset();
     else if (judging)
@@ -2685,14 +2773,277 @@ module macsec_tb;
       fail($sformatf("BIST status after a core reset: done %b busy %b fail %h", done, busy, fail_bits));
   endtask
 
-  // macros with a stuck address bit, numbered 6 * slice + k
+  // write responses
+
+  task automatic order_open(bit [SLICES-1:0] writers);
+    order_writers = writers;
+    response_edges.delete();
+    lost_edges.delete();
+    order_watch = 1;
+  endtask
+
+  task automatic order_write(int s, int table_id);
+    case (table_id)
+      TABLE_MAP: cfg_write(s, TABLE_MAP, 'hA0 + s, {96'h0, $urandom});
+      TABLE_SC: cfg_write(s, TABLE_SC, 'hA0 + s, {1'b0, 31'($urandom), $urandom, $urandom, $urandom});
+      TABLE_PN: cfg_write(s, TABLE_PN, sa_index(90 + s, s), {64'h0, random_first_pn(0)});
+      default: cfg_write(s, TABLE_REG, s % 2, s % 2 == 0 ? 128'hFFFF_FFFF : 128'hFFFF_FFFF_FFFF_FFFF);
+    endcase
+  endtask
+
+  // Each write makes the watching slices lose one input cycle when it is broadcast. Taken in time
+  // order, the i-th response may leave no sooner than the i-th such cycle.
+  task automatic order_close(string what, int writes);
+    longint limit;
+    bit open;
+    sync_inputs();
+    drain();
+    limit = edge_count + 400;
+    do begin
+      @(posedge clk);
+      open = 1;
+      for (int s = 0; s < slice_count; s++)
+        if (order_writers[s])
+          open &= din_ready[s] === 1'b1;
+    end while (!open && edge_count < limit && !finished);
+    wait_edges(2);
+    order_watch = 0;
+    if (response_edges.size() != writes || lost_edges.size() != writes) begin
+      fail($sformatf("%s: %0d write responses and %0d input cycles lost by the other slices for %0d writes",
+                     what, response_edges.size(), lost_edges.size(), writes));
+      return;
+    end
+    for (int i = 0; i < writes; i++)
+      if (response_edges[i] < lost_edges[i]) begin
+        fail($sformatf("%s: write response %0d of %0d at edge %0d, before the broadcast that the other slices lose at edge %0d",
+                       what, i + 1, writes, response_edges[i], lost_edges[i]));
+        break;
+      end
+  endtask
+
+  // the new SA's PN written on one stream, the entry switched on another once the write is answered
+  task automatic rekey_round(int round, int writer, int switcher, int traffic, logic [127:0] entry);
+    localparam logic [63:0] REKEY_PN = 64'd7;
+    longint answer;
+    rekey_sa[0] = sa_index(96 + round, 5);
+    rekey_sa[1] = sa_index(97 + round, 5);
+    rekey_an[0] = round % 4;
+    rekey_an[1] = (round + 1) % 4;
+    rekey_start[0] = model_pn[rekey_sa[0]];
+    rekey_start[1] = REKEY_PN;
+    for (int k = 0; k < 2; k++) begin
+      rekey_count[k] = 0;
+      for (int s = 0; s < slice_count; s++)
+        rekey_link_has[k][s] = 0;
+    end
+    for (int s = 0; s < slice_count; s++) begin
+      rekey_switch_index[s] = 64'h7FFF_FFFF_FFFF_FFFF;
+      rekey_link_new[s] = 0;
+    end
+
+    // hub load and traffic on the entry
+    for (int s = 0; s < slice_count; s++)
+      if (s != writer && s != switcher && s != traffic)
+        for (int i = 0; i < 8; i++)
+          cfg_write(s, TABLE_MAP, 'hB0 + s, {96'h0, $urandom});
+    valid_percent[traffic] = 35;
+    for (int i = 0; i < 60; i++)
+      send_frame(traffic, 'h70 + traffic);
+    wait_edges(8 + (round * 7) % 23);
+
+    answer = accepted_total[writer] + in_q[writer].size();
+    cfg_write(writer, TABLE_PN, rekey_sa[1], {64'h0, REKEY_PN});
+    while (outputs_total[writer] <= answer && !finished)
+      @(posedge clk);
+
+    rekey_switch_index[switcher] = accepted_total[switcher] + in_q[switcher].size();
+    entry[62:61] = 2'(rekey_an[1]);
+    entry[60:51] = 10'(rekey_sa[1]);
+    cfg_write(switcher, TABLE_SC, rekey_secy, entry);
+    for (int i = 0; i < 16; i++)
+      send_frame(switcher, 'h70 + switcher);
+    sync_inputs();
+    drain();
+    valid_percent[traffic] = 100;
+
+    // each SA's PNs one sequence from its start, the new one from the written PN
+    for (int k = 0; k < 2; k++)
+      if (rekey_count[k] != 0 && (rekey_low[k] != rekey_start[k] || rekey_high[k] != rekey_start[k] + 64'(rekey_count[k]) - 64'd1))
+        fail($sformatf("rekey %0d: SA %h issued %0d PNs from %h to %h, not a sequence from %h", round, rekey_sa[k],
+                       rekey_count[k], rekey_low[k], rekey_high[k], rekey_start[k]));
+    if (rekey_count[1] < 16)
+      fail($sformatf("rekey %0d: %0d frames drew the new SA %h", round, rekey_count[1], rekey_sa[1]));
+    model_pn[rekey_sa[0]] = rekey_start[0] + 64'(rekey_count[0]);
+    model_pn[rekey_sa[1]] = rekey_start[1] + 64'(rekey_count[1]);
+  endtask
+
+  task automatic run_write_order();
+    int rekeys;
+    int writer;
+    int switcher;
+    int traffic;
+    logic [127:0] entry;
+    summary = "write responses against their broadcasts, and rekeys made on two streams";
+
+    // every table from every slice, the others idle
+    for (int t = 0; t < 4 && !finished; t++)
+      for (int s = 0; s < slice_count; s++) begin
+        order_open(8'(1 << s));
+        order_write(s, t);
+        order_close($sformatf("slice %0d alone, table %0d", s, t), 1);
+      end
+
+    // four slices at once, each on a table of its own, the other four watching
+    for (int round = 0; round < 8 && !finished; round++) begin
+      order_open(round % 2 == 0 ? 8'h0F : 8'hF0);
+      for (int s = 0; s < slice_count; s++)
+        if (order_writers[s])
+          order_write(s, (s + round) % 4);
+      order_close($sformatf("slices %b at once", order_writers), 4);
+    end
+
+    // SAs of bank 5, the first current, each later one left with a count above or far above the PN to be written
+    rekeys = 12;
+    rekey_secy = 'h70;
+    entry = random_sc(sa_index(96, 5), 0);
+    entry[62:61] = 2'b00;
+    for (int k = 0; k <= rekeys; k++)
+      cfg_write(k % SLICES, TABLE_PN, sa_index(96 + k, 5), k == 0 ? 128'd7 : k % 2 == 1 ? 128'd5000 : 128'd10);
+    cfg_write(0, TABLE_SC, rekey_secy, entry);
+    for (int s = 0; s < slice_count; s++)
+      cfg_write(s, TABLE_MAP, 'h70 + s, {96'h0, 1'b1, 8'(rekey_secy), 23'($urandom)});
+    sync_inputs();
+    drain();
+
+    rekey_watch = 1;
+    rekey_seen.delete();
+    for (int round = 0; round < rekeys && !finished; round++) begin
+      writer = (3 * round) % SLICES;
+      switcher = (writer + 6 - round % 3) % SLICES;
+      traffic = (writer + 7) % SLICES;
+      rekey_round(round, writer, switcher, traffic, entry);
+    end
+    rekey_watch = 0;
+    for (int k = 0; k <= rekeys; k++)
+      cfg_read((k + 3) % SLICES, TABLE_PN, sa_index(96 + k, 5));
+    sync_inputs();
+    drain();
+    summary = $sformatf("a write to every table from every slice alone and from four slices at once, each response no sooner than the input cycle that the other slices lose to its broadcast; %0d rekeys with the PN written on one stream and the entry switched on another once the write was answered, the hub loaded by five writing slices: every PN once, each SA one sequence, the new SA from the written PN",
+                        rekeys);
+  endtask
+
+  // BIST raised again
+
+  // A request withdrawn during the march and raised again while the slices still finish it. Only the
+  // second march meets the reorder-buffer fault, which starts after the first march's reorder-buffer
+  // macros have ended, so a result of the first march reads without fail bits.
+  task automatic run_bist_rerequest();
+    localparam int RUN_EDGES = 19;
+    localparam int ROB_MARCH_EDGES = 1350;
+    localparam int MARCH_EDGES = 5382;
+    logic captured;
+    logic done;
+    logic busy;
+    logic [47:0] fail_bits;
+    logic [63:0] out;
+    logic [47:0] fault_bits;
+    int fault_ns;
+    int scan_edges;
+    int polls;
+    longint raised;
+    longint withdrawn;
+    longint raised_again;
+    longint capture_edge;
+    real raised_ns;
+    real raised_again_ns;
+    summary = "BIST request withdrawn in mid-march and raised again before that march ends";
+    if (!$value$plusargs("fakeregfile_64x64_addr_stuck0_from_ns=%d", fault_ns) || !$test$plusargs("fakeregfile_64x64_addr_stuck0="))
+      fail("bench: test=bist_rerequest needs +fakeregfile_64x64_addr_stuck0 and +fakeregfile_64x64_addr_stuck0_from_ns");
+    for (int s = 0; s < SLICES; s++)
+      fault_bits[6 * s +: 6] = 6'b111000;
+    expected_fail = '0;
+    scan_edges = int'(6 * 20.0 / period_ns);
+
+    // request
+    tap_ir(IR_BIST_CTRL);
+    fork
+      hold_inputs_after_update();
+      begin
+        @(tap_update);
+        raised_ns = $realtime;
+      end
+    join_none
+    bist_request(1, captured);
+    raised = bist_raised_edge;
+
+    // withdrawal 1000 cycles into the march
+    while (edge_count < raised + RUN_EDGES + 1000 - scan_edges && !finished)
+      @(posedge clk);
+    fork
+      begin
+        @(tap_update);
+        withdrawn = edge_count;
+      end
+    join_none
+    bist_request(0, captured);
+
+    // the second request 500 cycles later
+    while (edge_count < withdrawn + 500 - scan_edges && !finished)
+      @(posedge clk);
+    fork
+      begin
+        @(tap_update);
+        raised_again = edge_count;
+        raised_again_ns = $realtime;
+      end
+    join_none
+    bist_request(1, captured);
+    if (real'(fault_ns) < raised_ns + (RUN_EDGES + ROB_MARCH_EDGES + 20) * period_ns || real'(fault_ns) > raised_again_ns)
+      fail($sformatf("bench: the fault starts at %0d ns, not between the first march's reorder-buffer macros' end (after %0.1f ns) and the second request (%0.1f ns)",
+                     fault_ns, raised_ns + (RUN_EDGES + ROB_MARCH_EDGES + 20) * period_ns, raised_again_ns));
+
+    // done and busy alone until done, from short scans
+    tap_ir(IR_BIST_STATUS);
+    polls = 0;
+    do begin
+      fork
+        begin
+          @(tap_capture);
+          capture_edge = edge_count;
+        end
+      join_none
+      tap_dr(2, 64'h0, out);
+      done = out[0];
+      busy = out[1];
+      polls++;
+      if (done !== 1'b1 && busy !== 1'b1)
+        fail($sformatf("BIST raised again: status done %b busy %b while requested, %0d edges after the second request", done, busy, edge_count - raised_again));
+    end while (done !== 1'b1 && polls < 120 && !finished);
+    if (done !== 1'b1)
+      fail($sformatf("BIST raised again: not done after %0d status reads", polls));
+    else if (capture_edge - raised_again < MARCH_EDGES)
+      fail($sformatf("BIST raised again in mid-march: done captured %0d edges after the second request, a march takes %0d (withdrawn %0d edges after the first request, raised again %0d edges later)",
+                     capture_edge - raised_again, MARCH_EDGES, withdrawn - raised, raised_again - withdrawn));
+    bist_status(done, busy, fail_bits);
+    if (done !== 1'b1 || busy !== 1'b0 || fail_bits !== fault_bits)
+      fail($sformatf("BIST raised again: status done %b busy %b fail %h, expected the fail bits %h of the fault that only the second march meets",
+                     done, busy, fail_bits, fault_bits));
+    expected_fail = fault_bits;
+    model_clear_tables();
+    bist_withdraw("raised again");
+    wait_ready();
+    summary = $sformatf("BIST request withdrawn %0d edges after it was raised and raised again %0d edges later, with a reorder-buffer fault that only a new march meets: done %0d edges after the second request with its fail bits %h",
+                        withdrawn - raised, raised_again - withdrawn, capture_edge - raised_again, fault_bits);
+  endtask
+
+  // macros with a stuck address bit from the start, numbered 6 * slice + k
   function automatic logic [47:0] stuck_macros();
     logic [5:0] kinds;
     logic [47:0] macros;
-    kinds[0] = $test$plusargs("fakeram7_256x32_addr_stuck0=") != 0;
-    kinds[1] = $test$plusargs("fakeram_256x128_addr_stuck0=") != 0;
-    kinds[2] = $test$plusargs("fakeregfile_128x64_addr_stuck0=") != 0;
-    kinds[5:3] = {3{$test$plusargs("fakeregfile_64x64_addr_stuck0=") != 0}};
+    kinds[0] = $test$plusargs("fakeram7_256x32_addr_stuck0=") != 0 && $test$plusargs("fakeram7_256x32_addr_stuck0_from_ns=") == 0;
+    kinds[1] = $test$plusargs("fakeram_256x128_addr_stuck0=") != 0 && $test$plusargs("fakeram_256x128_addr_stuck0_from_ns=") == 0;
+    kinds[2] = $test$plusargs("fakeregfile_128x64_addr_stuck0=") != 0 && $test$plusargs("fakeregfile_128x64_addr_stuck0_from_ns=") == 0;
+    kinds[5:3] = {3{$test$plusargs("fakeregfile_64x64_addr_stuck0=") != 0 && $test$plusargs("fakeregfile_64x64_addr_stuck0_from_ns=") == 0}};
     for (int s = 0; s < SLICES; s++)
       macros[6 * s +: 6] = kinds;
     return macros;
@@ -2737,6 +3088,10 @@ module macsec_tb;
     second_choices = 0;
     request_level = 0;
     request_touched = 0;
+    order_watch = 0;
+    order_writers = '0;
+    rekey_watch = 0;
+    rekey_secy = 0;
     for (int s = 0; s < slice_count; s++) begin
       schedule_order[s] = 0;
       second_wrapped[s] = 0;
@@ -2756,6 +3111,8 @@ module macsec_tb;
       stall_edge[s] = 0;
       credit_keep[s] = 0;
       credit_grants[s] = 0;
+      rekey_switch_index[s] = 0;
+      rekey_link_new[s] = 0;
       for (int i = 0; i < 1024; i++) begin
         rule_last[s][i] = '0;
         rule_has_last[s][i] = 0;
@@ -2800,7 +3157,8 @@ module macsec_tb;
     tests_done = 0;
     foreach (test_list[i])
       if (!(test_list[i] inside {"workload", "contended", "shared_sa", "credit_starve", "config", "config_pn", "config_held",
-                                 "pn_write_congested", "pn_write_contended", "reset", "reset_bist", "reset_credits", "bist", "bist_drain", "bist_fault", "schedule"}))
+                                 "pn_write_congested", "pn_write_contended", "reset", "reset_bist", "reset_credits", "bist", "bist_drain", "bist_fault", "schedule",
+                                 "write_order", "bist_rerequest"}))
         fail($sformatf("unknown test %s", test_list[i]));
     configured = 1;
   end
@@ -3009,6 +3367,24 @@ module macsec_tb;
     if (listed("bist_fault")) begin
       wait_turn("bist_fault");
       run_bist_fault();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (listed("write_order")) begin
+      wait_turn("write_order");
+      run_write_order();
+      tests_done++;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (listed("bist_rerequest")) begin
+      wait_turn("bist_rerequest");
+      run_bist_rerequest();
       tests_done++;
     end
   end

@@ -15,41 +15,88 @@ source flow/top/eco_load.tcl
 # the endpoints outside the core clock's group that lie under the ECO's hold margin, with the
 # buffers each needs at its worst corner, for the ECO session to insert. It changes nothing.
 #
-# In capture mode the TAP's registers run on clk, and buffers at a register's D pin lie on paths of
-# one core period. A second session (FLOW_ECO_TAP_MODE=capture) reads the list in capture mode,
-# takes each count down to what its setup slack there holds at the slow buffer delay, and lists
-# what it took off.
+# In capture mode the TAP's registers run on clk, where a path of one core period can share its
+# last gates with a tck-mode hold path (top-t4: nine buffers at dr_shift[31]'s D pin for tdi's
+# hold left tap_state[7] to dr_shift[31] 4.9 ps short of setup). So this session lists, for each
+# endpoint, the input pins along its worst hold path that keep their setup at slow in func mode
+# with the buffers in place, and a second session (FLOW_ECO_TAP_MODE=capture) puts the buffers at
+# the first of them, from the start of the path, that keeps its setup in capture mode too. A pin
+# near the start serves every endpoint that the path fans out to, as tdi's and tms's loads do.
+# Where no pin keeps capture setup at the slow buffer delay, which is a bound, the buffers go
+# where that setup is largest and the report lists the endpoint for sign-off to judge.
+proc tap_path_pins {pin} {
+    utl::redirectStringBegin
+    report_checks -path_delay min -to $pin -fields {input_pins} -digits 2
+    set path [utl::redirectStringEnd]
+    set pins {}
+    set first 1
+    foreach line [split $path \n] {
+        if {[string match "*data arrival time*" $line]} break
+        if {![regexp {[\^v] (\S+) \(([^)]+)\)\s*$} $line -> name cell]} continue
+        if {$first} {
+            set first 0
+            continue
+        }
+        set found [eco_pin $name]
+        if {$found ne "" && [get_property $found direction] eq "input"} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
 if {[info exists ::env(FLOW_ECO_TAP_MODE)] && $::env(FLOW_ECO_TAP_MODE) eq "capture"} {
     load_routed_top constraints/macsec_top_capture.sdc
     foreach corner {slow fast} {
         read_spef -corner $corner $build_dir/route.spef
     }
-    set channel [open $build_dir/eco_tap.txt]
+    set channel [open $build_dir/eco_tap_paths.txt]
     set entries [split [string trim [read $channel]] \n]
     close $channel
-    set kept {}
+    set places {}
     set report [open $build_dir/reports/eco_tap.rpt a]
-    puts $report "capture mode, setup at slow against $eco_hold_buffer_delay_slow ps a buffer:"
+    puts $report "places in capture mode, setup at slow against $eco_hold_buffer_delay_slow ps a buffer:"
     foreach line $entries {
         if {$line eq ""} continue
-        lassign $line name count
-        set pin [eco_pin $name]
-        if {$pin eq ""} {
-            error "eco_tap.txt names $name, which is no pin"
+        set pins [lassign $line endpoint count]
+        set place ""
+        set best ""
+        set best_setup ""
+        foreach name $pins {
+            set pin [eco_pin $name]
+            if {$pin eq ""} {
+                error "eco_tap_paths.txt names $name, which is no pin"
+            }
+            set setup [get_property $pin slack_max]
+            if {$setup >= $count * $eco_hold_buffer_delay_slow} {
+                set place $name
+                break
+            }
+            if {$best eq "" || $setup > $best_setup} {
+                set best $name
+                set best_setup $setup
+            }
         }
-        set setup [get_property $pin slack_max]
-        set room [expr {max(0, int(floor($setup / $eco_hold_buffer_delay_slow)))}]
-        if {$room < $count} {
-            puts $report [format "  %s: setup %.1f ps in capture mode, %d of %d buffers" $name $setup $room $count]
-            set count $room
+        if {$place eq ""} {
+            if {$best eq ""} {
+                puts $report "  $endpoint: no pin on its path keeps setup in func mode, left"
+                continue
+            }
+            puts $report [format "  %s: %d buffers at %s, over its setup of %.1f ps at %d ps a buffer" \
+                $endpoint $count $best $best_setup $eco_hold_buffer_delay_slow]
+            set place $best
+        } else {
+            puts $report "  $endpoint: $count buffers at $place"
         }
-        if {$count > 0} {
-            lappend kept "$name $count"
+        if {$count > 0 && (![dict exists $places $place] || [dict get $places $place] < $count)} {
+            dict set places $place $count
         }
     }
     close $report
     set channel [open $build_dir/eco_tap.txt w]
-    puts $channel [join $kept \n]
+    dict for {name count} $places {
+        puts $channel "$name $count"
+    }
     close $channel
 } else {
     load_routed_top constraints/macsec_top_func.sdc
@@ -76,56 +123,23 @@ if {[info exists ::env(FLOW_ECO_TAP_MODE)] && $::env(FLOW_ECO_TAP_MODE) eq "capt
         }
     }
 
-    # A path from tms or tdi gets its buffers in front of the port's one load, where they delay
-    # only the port's paths, which the capture mode bounds by a TCK period. At a register's D pin
-    # they would also sit on the capture mode's paths of one core period: in top-t4 the nine
-    # that tdi's path into dr_shift[31] took there left tap_state[7] to dr_shift[31] 4.9 ps
-    # short of setup at slow.
-    set places {}
-    dict for {name count} $needed {
-        set pin [eco_pin $name]
-        if {$pin eq ""} {
-            dict set places $name [list $count "a port"]
-            continue
-        }
-        utl::redirectStringBegin
-        report_checks -path_delay min -to $pin -format short
-        set path [utl::redirectStringEnd]
-        if {[regexp {Startpoint: (\S+) \(input port} $path -> port]} {
-            set loads [get_pins -quiet -of_objects [get_nets -quiet $port] -filter "direction == input"]
-            if {[llength $loads] == 1} {
-                set load [get_full_name $loads]
-                if {![dict exists $places $load] || [lindex [dict get $places $load] 0] < $count} {
-                    dict set places $load [list $count "$port's load"]
-                }
-                continue
-            }
-        }
-        dict set places $name [list $count "endpoint"]
-    }
-
-    # Each place keeps its setup at slow with the buffers in place, or it is left and listed.
-    set channel [open $build_dir/eco_tap.txt w]
+    set channel [open $build_dir/eco_tap_paths.txt w]
     set report [open $build_dir/reports/eco_tap.rpt w]
     puts $report "endpoints outside clk under $eco_hold_margin ps of hold in func mode: [dict size $needed]"
     dict for {name count} $needed {
-        puts $report "  $name: $count buffers"
-    }
-    puts $report "places of the buffers: [dict size $places]"
-    dict for {name entry} $places {
-        lassign $entry count kind
         set pin [eco_pin $name]
         if {$pin eq ""} {
-            puts $report "  $name: $kind, left"
+            puts $report "  $name: a port, left"
             continue
         }
-        set setup [get_property $pin slack_max]
-        if {$setup < $count * $eco_hold_buffer_delay_slow} {
-            puts $report [format "  %s (%s): %d buffers, setup %.1f ps, left" $name $kind $count $setup]
-            continue
+        set pins {}
+        foreach candidate [tap_path_pins $pin] {
+            if {[get_property [eco_pin $candidate] slack_max] >= $count * $eco_hold_buffer_delay_slow} {
+                lappend pins $candidate
+            }
         }
-        puts $report [format "  %s (%s): %d buffers, setup %.1f ps" $name $kind $count $setup]
-        puts $channel "$name $count"
+        puts $report [format "  %s: %d buffers, %d pins on its path keep setup" $name $count [llength $pins]]
+        puts $channel [concat [list $name $count] $pins]
     }
     close $channel
     close $report
