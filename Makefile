@@ -39,7 +39,7 @@ for attempt in 1 2 3 4 5 6; do \
 done; exit 1
 endef
 
-.PHONY: all ci model FORCE
+.PHONY: all ci model status-crossing FORCE
 all: slice
 
 # the hand-off names the levels' folders and modes in its prerequisites, so it is read after them
@@ -47,6 +47,10 @@ include $(sort $(filter-out flow/handoff.mk,$(wildcard flow/*.mk))) flow/handoff
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# BIST status into tck, each synchronizer bit in turn one tck edge late
+status-crossing:
+	tests/status_crossing/run.sh
 
 FORCE:
 

@@ -29,6 +29,7 @@ slice_job=$!
 step slice_flow make ci-slice THREADS="$threads"
 step slice_early signoff run signoff/macsec_slice.toml --early build/macsec_slice/place.odb --out build/signoff/ci_slice_early
 step top_synth make top-synth THREADS="$threads"
+step status_crossing make status-crossing
 step top_early signoff run signoff/macsec_top.toml --early build/macsec_top/synth.v --out build/signoff/ci_top_early
 
 for job in top slice; do
