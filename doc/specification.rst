@@ -689,8 +689,7 @@ The kit's figures for global routing give r c = 0.0085 ps/um^2 on M2, 0.0056 on 
 On the release-3 top, extraction read slews at sign-off's slow corner up to 1.30 times (median 1.05) what global-route parasitics predicted on the same nets, so global-route repair may aim at no more than 320 / 1.3 = 246 ps.
 Leaving about 40 ps for the driver's own edge, a wire may take 206 ps, and on M2, where a short route of a long net can still run, that is sqrt(206 / 0.0085) = 155 um.
 The route stage's design repair therefore splits every signal wire longer than 150 um and aims 20% below the slew limit (256 ps) in every round of its repair.
-Release-3 repaired design rules in the first round only, and its 230 um net from the response multiplexer to ``pnrsp_pn[42]``'s D pin reached detailed routing at 319 ps behind a BUFx8 that setup repair had sized; extraction read 336 ps.
-The slices' timing views carry no slew limit at their pins, so the flow's constraints give the whole design sign-off's 320 ps: release-3's routed top had 141 slice pins over it at the slow corner (96 of them ``cfgbc_data``, ``scan_en`` up to 1.33 ns), which no repair and no sign-off check had seen.
+The slices' timing views carry no slew limit at their pins, so the top's constraints of every mode, which the flow and sign-off share, give the whole design 320 ps, and sign-off's electrical check judges the slices' input pins against it.
 The timing ECO's drive-up is then a last step: it takes a driver over 260 ps one step up a pass until no pin is over or no driver can go up, splits a long wire to one load at the strongest drive, and the stage stops if a pin other than on a split net is still over 320 ps.
 
 RTL freeze

@@ -107,6 +107,52 @@ proc eco_slew_nets {} {
     return [dict keys $nets]
 }
 
+# A net whose driver's own edge is sharp but whose far loads are over sign-off's limit is slow in
+# its wire, which no drive step mends: the loads over repair_limit move to a buffer of the master
+# at their centre, fed from the net. Nets over signoff_limit are split; returns the new cells and
+# the nets cut and made, for the edit's legalization and routing.
+proc eco_split_far_loads {signoff_limit repair_limit master} {
+    set block [ord::get_db_block]
+    set_max_transition $signoff_limit [current_design]
+    set nets [eco_slew_nets]
+    set_max_transition $repair_limit [current_design]
+    set cells {}
+    set touched {}
+    foreach net $nets {
+        set far {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set pin [eco_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {[get_property $pin slew_max] > $repair_limit} {
+                lappend far $iterm
+            }
+        }
+        if {[llength $far] < 2} continue
+        set x 0
+        set y 0
+        foreach iterm $far {
+            set box [[$iterm getInst] getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+        }
+        set name eco_fanout_[llength $cells]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setPlacementStatus PLACED
+        set new_net [odb::dbNet_create $block ${name}_net]
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $new_net
+        lappend cells $buffer
+        lappend touched $net $new_net
+    }
+    sta::delays_invalid
+    return [list $cells $touched]
+}
+
 # The stage stops where a pin is still over sign-off's slew limit once its repair is done, except
 # on the nets given, which the repair has split and whose new wires are not yet routed.
 proc eco_require_slew {signoff_limit repair_limit split_nets report_file} {

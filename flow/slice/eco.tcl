@@ -28,7 +28,8 @@ write_report $reports/eco_before.rpt {
 }
 
 lassign [eco_drive_up $eco_slew_limit $eco_drive_steps $dont_use] drive_steps slew_left
-eco_require_slew $eco_signoff_slew_limit $eco_slew_limit {} $reports/eco_slew.rpt
+lassign [eco_split_far_loads $eco_signoff_slew_limit $eco_slew_limit $eco_fanout_buffer] split_cells split_nets
+eco_require_slew $eco_signoff_slew_limit $eco_slew_limit $split_nets $reports/eco_slew.rpt
 eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
 lassign [eco_changed_masters $masters_before] swaps resized
 
@@ -42,9 +43,14 @@ foreach entry $strayed {
 }
 
 set hold [eco_hold_buffers $eco_hold_margin $eco_hold_buffer $eco_hold_buffer_delay $eco_hold_buffer_delay_slow $strayed_names]
+dict set hold cells [concat [dict get $hold cells] $split_cells]
+dict set hold nets [concat [dict get $hold nets] $split_nets]
 eco_mark_for_reroute [lmap entry $strayed {lindex $entry 0}]
 
 eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold $strayed
+set channel [open $reports/eco_changes.rpt a]
+puts $channel "nets split at their far loads: [expr {[llength $split_nets] / 2}]"
+close $channel
 eco_finish $hold $resized $strayed $reports/eco_congestion.rpt $build_dir/eco_reroute.txt
 
 check_supplies 0

@@ -117,6 +117,8 @@ set route_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 # sign-off's slew limit is 320 ps at the slow corner, and drivers over 260 ps go one step up
 source flow/common/eco_settings.tcl
 set eco_hold_margin 5
+# the buffer that takes a net's far loads where the wire, not the driver, is slow
+set eco_fanout_buffer BUFx8_ASAP7_75t_R
 
 # fill of every flavour, because the placer fills beside each cell with its own implant
 set final_fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
