@@ -150,11 +150,11 @@ reason = "the BIST request, a level held until done is seen, enters clk through 
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_test_access.busy_core", "u_test_access.done_core", "u_test_access.fail_valid_core"]
+from = ["u_test_access.run_core", "u_test_access.fail_valid_core"]
 to = ["u_test_access.u_status_sync.meta"]
 modes = ["func", "bist", "tap"]
 stages = 2
-reason = "busy, done and the fail-valid flag are levels, and each enters the TAP clock through its own two stages of sync_2ff u_status_sync"
+reason = "the run flag and the fail-valid flag are levels that form a code in which every change of status changes one bit, and each enters the TAP clock through its own two stages of sync_2ff u_status_sync"
 
 [[crossing]]
 scheme = "qualified"
