@@ -341,8 +341,5 @@ Item                                Figure
 ==================================  ==========================================================================================
 ``trst_release_rule``               The ``trst_n`` crossing rests on IEEE 1149.1's release rule (Interface, Reset), which
                                     no check decides.
-``bist_status_reconvergence``       A BIST_STATUS capture can read busy and done both low for one ``tck`` cycle.
-``bist_rerequest``                  Found by reading the RTL, untested: a BIST request raised again during a running march
-                                    reports that march's result.
 ==================================  ==========================================================================================
 
