@@ -469,8 +469,8 @@ Flat timing of both levels counts from the mean over every register it sees, mos
 The two references agree only when the slices' registers sit on the top's, so the top's tree must bring the slices' mean arrival within 5 ps of the top's registers' mean at the slow and at the fast corner on the routed top.
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
 The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
-On release-3's routed top it reads the slices +1.9 to +32.5 ps late at the slow corner, -1.0 to +25.8 ps at the typical and -1.6 to +22.6 ps at the fast one, where the flow's final report, timed on the slices' views, gave the slices' mean -2.0, -1.5 and +0.1 ps.
-Two causes show on the clock paths at the slow corner: the tree's branches reach the eight clock pins 27.5 ps apart (354.4 to 381.9 ps), and the top balances only the slices' mean, not each slice; and the views' latency is written with an ideal edge at the clock pin, where the tree's last buffers give 61 ps; the first buffer inside slice 0 takes 64.3 ps with the wire to it and that of slice 3 52.7 ps. How much each cause adds was not measured apart.
+On relayout-1's routed top it reads the slices +17.3 to +43.6 ps late at the slow corner, +8.5 to +31.4 ps at the typical and +4.7 to +26.0 ps at the fast one, so the tree misses this bound.
+Two causes are known: the top balances only the slices' mean, not each slice, on placement parasitics, and the views' latency is written with an ideal edge at the clock pin, where the tree's last buffers give about 60 ps.
 The mend belongs to the tree stage (each slice's pin on its own target, and views written with the edge that the tree gives) and is not made yet; ``slice_offset_drift`` stays pending.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.

@@ -76,3 +76,5 @@ release-2,macsec_top,signoff,0.0,0,6.0,0,0,4996.9,31963
 mutant-survivors-2,both,mutants,,,,,,,
 slice-ir-4,macsec_slice,signoff,17.3,0,4.5,0,0,4623,20382
 top-flat-4,macsec_top,signoff,0.0,0,,0,,,
+relayout-1,macsec_slice,signoff,-2.2,-2.2,4.9,0,0,4663,20522
+relayout-1,macsec_top,signoff,0.0,0,2.7,0,0,,21515
