@@ -90,3 +90,13 @@ The clock tree check (each slice's mean clock arrival against the top's register
 
 Its port registers stay within the 44.4 ps port budget at every corner (worst +26.5 ps at slow).
 The flow's final report, on the slices' views, had read +15.3 ps (slow) and +9.3 ps (fast) for the slices' mean.
+
+The flat timing check fails in every mode:
+
+.. code-block:: text
+
+   FAIL flat timing: func slow setup -1.4 ps; func fast hold -3.8 ps; shift fast hold -3.1 ps; capture slow setup -1.4 ps;
+        capture fast hold -3.1 ps; bist slow setup -1.4 ps; bist fast hold -3.8 ps; tap slow setup -1.4 ps; tap fast hold -3.8 ps
+   func     fast   dout credit in      132.1     -3.8    283.9    151.8
+
+Not run: a release tag, and the sign-off record of runs/signoff.csv, which keeps release-3's figures.
