@@ -18,25 +18,12 @@ OPENROAD_ROUTE := env TMPDIR=/tmp FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -
 TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 stamp = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --value "$(TOOL_VERSIONS)"
 
-# Timing ECO on a routed level (slice or top): extraction in a session of its own, a level's own
-# step after it if any (the third argument), the edits,
-# and detailed routing of what they touched. The router can stop on a pin without an access
-# point (DRT-1231) on a net that the edits never touched; the pin's cell is then listed and the
-# routing starts again with the wires around every listed cell removed.
-ECO_SCRIPTS := flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl flow/common/unroute.tcl \
-  flow/common/names.tcl
+# Timing ECO on a routed level (slice or top), with a level's own step after the first
+# extraction if any (the third argument). The shell script runs the rounds.
+ECO_SCRIPTS := flow/common/eco.sh flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
+  flow/common/eco_slew.tcl flow/common/eco_settings.tcl flow/common/unroute.tcl flow/common/names.tcl
 define eco_recipe
-FLOW_LEVEL=$(1) FLOW_EXTRACT_STAGE=route $(OPENROAD) -log $(2)/logs/extract_route.log flow/common/extract.tcl
-$(3)
-$(OPENROAD_ROUTE) -log $(2)/logs/eco.log flow/$(1)/eco.tcl
-rm -f $(2)/eco_access.txt
-for attempt in 1 2 3 4 5 6; do \
-  if FLOW_LEVEL=$(1) $(OPENROAD_ROUTE) -log $(2)/logs/eco_route_$$attempt.log flow/common/eco_route.tcl \
-    > $(2)/logs/eco_route_$$attempt.out 2>&1; then exit 0; fi; \
-  pins=$$(sed -n 's/.*DRT-1231\] Pin \([^ ]*\)\/[^/ ]* does not have access point.*/\1/p' $(2)/logs/eco_route_$$attempt.out); \
-  if [ -z "$$pins" ]; then exit 1; fi; \
-  echo "$$pins" >> $(2)/eco_access.txt; \
-done; exit 1
+OPENROAD="$(OPENROAD)" OPENROAD_ROUTE="$(OPENROAD_ROUTE)" flow/common/eco.sh $(1) $(2) $(if $(3),'$(3)')
 endef
 
 .PHONY: all ci model status-crossing FORCE

@@ -15,7 +15,12 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fake*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fake*]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival clk]
+if {[info exists flow_port_reference]} {
+    set outside $flow_port_reference
+    unset flow_port_reference
+} else {
+    set outside [at_mean_arrival clk]
+}
 
 # descriptor input link
 set descriptor_in 450

@@ -28,7 +28,7 @@ The last column names the run that covers each case and its result on the RTL of
      - A slice whose oldest entry waits for a busy bank stops issuing, and a one-pass match leaves banks idle, so with all slices loaded and random banks the contended throughput is the same at every depth.
      - major
      - The slice issues the oldest waiting entry whose bank has a credit, and the top matches in two passes.
-     - crossbar cycle model with the pipelined match (Protocol models): 0.856, 0.890, 0.906 and 0.910 at depths 32, 48, 59 and 64; ``test=contended``: 933 per 1,000 at depth 59, pass
+     - crossbar cycle model with the pipelined match (Protocol models): 0.856, 0.890, 0.906 and 0.910 at depths 32, 48, 59 and 64; ``test=contended`` at depth 59 (throughput in the README's status table)
    * - R3
      - A SecY map write is accepted at cycle t, the slice resumes input when the top takes its uplink, and a read of the same entry at t + 8 reads the table before the broadcast lands and returns the old entry.
      - major

@@ -195,10 +195,9 @@ latency goal                                  at most 15 cycles       the specif
 throughput per slice, without contention      1 descriptor a cycle    ``test=workload``, 1,000 per 1,000 cycles
 throughput, all slices on random banks        0.906 a cycle           cycle model at depth 59 (Protocol models),
                                                                       not measured by the testbench
-throughput, ``test=contended`` load           933 per 1,000 cycles    ``test=contended`` (top-xbar-1)
 ============================================  ======================  ===============================================
 
-The load of ``test=contended`` is not random banks alone, because about one descriptor in 32 goes to one of two fixed interfaces, one of them unmapped, and draws no PN.
+The load of ``test=contended`` is not random banks alone, because about one descriptor in 32 goes to one of two fixed interfaces, one of them unmapped, and draws no PN. No target stands for that load, and its figure is kept in the README's status table.
 
 The second pass of the crossbar's match took one of the two spare cycles, and the one left between 14 and 15 is kept for a register that timing closure may add on the spine (Specification, Latency).
 A stage added to the crossbar or to the slices' inputs adds its cycles to the latency, and this table must then be read again from the bench.

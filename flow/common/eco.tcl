@@ -108,9 +108,11 @@ proc eco_slew_nets {} {
 }
 
 # A net whose driver's own edge is sharp but whose far loads are over sign-off's limit is slow in
-# its wire, which no drive step mends: the loads over repair_limit move to a buffer of the master
-# at their centre, fed from the net. Nets over signoff_limit are split; returns the new cells and
-# the nets cut and made, for the edit's legalization and routing.
+# its wire, which no drive step mends: the loads over repair_limit move to a buffer of the master,
+# fed from the net. The buffer stands at their centre, half way to a single far load, or at the
+# driver's pin where a block drives the net and keeps the drive that its view gives. Nets over
+# signoff_limit are split; returns the new cells and the nets cut and made, for the edit's
+# legalization and routing.
 proc eco_split_far_loads {signoff_limit repair_limit master} {
     set block [ord::get_db_block]
     set_max_transition $signoff_limit [current_design]
@@ -119,15 +121,19 @@ proc eco_split_far_loads {signoff_limit repair_limit master} {
     set cells {}
     set touched {}
     foreach net $nets {
+        set driver ""
         set far {}
         foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+                continue
+            }
             set pin [eco_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
             if {[get_property $pin slew_max] > $repair_limit} {
                 lappend far $iterm
             }
         }
-        if {[llength $far] < 2} continue
+        if {![llength $far]} continue
         set x 0
         set y 0
         foreach iterm $far {
@@ -135,9 +141,25 @@ proc eco_split_far_loads {signoff_limit repair_limit master} {
             incr x [expr {([$box xMin] + [$box xMax]) / 2}]
             incr y [expr {([$box yMin] + [$box yMax]) / 2}]
         }
-        set name eco_fanout_[llength $cells]
+        set x [expr {$x / [llength $far]}]
+        set y [expr {$y / [llength $far]}]
+        if {$driver ne "" && [[[$driver getInst] getMaster] isBlock]} {
+            set box [$driver getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        } elseif {$driver ne "" && [llength $far] == 1} {
+            set box [[$driver getInst] getBBox]
+            set x [expr {($x + ([$box xMin] + [$box xMax]) / 2) / 2}]
+            set y [expr {($y + ([$box yMin] + [$box yMax]) / 2) / 2}]
+        }
+        # names stay apart from those of an earlier round
+        set index [llength $cells]
+        while {[$block findInst eco_fanout_$index] ne "NULL"} {
+            incr index
+        }
+        set name eco_fanout_$index
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-        $buffer setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+        $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         set new_net [odb::dbNet_create $block ${name}_net]
         foreach iterm $far {

@@ -13,3 +13,5 @@ set eco_hold_buffer_delay_slow 25
 set eco_clock_slew_limit 60
 set eco_route_iterations 8
 set eco_reroute_halo 0.0
+# rounds of judging slew on the extracted reroute and splitting what is over, before the stage stops
+set eco_slew_rounds 3

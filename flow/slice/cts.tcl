@@ -174,8 +174,87 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break
     repair_timing -hold -hold_margin $cts_hold_margin
 }
+# A row that stops at a memory's halo ends up to a strap pitch from the nearest strap, and a clock
+# buffer there draws its current along the 18 nm rails alone. Two BUFx12 of the register tree at
+# such an end gave the slice's worst static drop, 0.434% on VSS (relayout-1). Clock drivers within
+# a strap pitch of such an end move that far into the row and are held there while the other
+# cells are legalized around them, since the legalizer alone put most of them back.
+proc clock_drivers {} {
+    set drivers {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lappend drivers [$iterm getInst]
+            }
+        }
+    }
+    return [lsort -unique $drivers]
+}
+proc clock_drivers_at_row_ends {distance} {
+    set block [ord::get_db_block]
+    set rows [$block getRows]
+    set left [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap row $rows {[$row getBBox] xMax}]]
+    set ends {}
+    foreach row $rows {
+        set box [$row getBBox]
+        dict lappend ends [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+    set moves {}
+    foreach inst [clock_drivers] {
+        set box [$inst getBBox]
+        if {![dict exists $ends [$box yMin]]} continue
+        foreach segment [dict get $ends [$box yMin]] {
+            lassign $segment start end
+            if {[$box xMin] < $start || [$box xMax] > $end} continue
+            if {$start > $left && [$box xMin] - $start < $distance} {
+                lappend moves [list $inst [$box yMin] $start 1]
+            } elseif {$end < $right && $end - [$box xMax] < $distance} {
+                lappend moves [list $inst [$box yMin] $end -1]
+            }
+        }
+    }
+    return $moves
+}
+set distance [expr {round($pdn_m5_pitch * [$block getDbUnitsPerMicron])}]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set moved [clock_drivers_at_row_ends $distance]
+# drivers at the same end stand side by side, clear of the row's fixed cells
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} {
+        set box [$inst getBBox]
+        dict lappend fixed [$box yMin] [list [$box xMin] [$box xMax]]
+    }
+}
+foreach move $moved {
+    lassign $move inst y end direction
+    set width [[$inst getMaster] getWidth]
+    set sites [expr {$direction > 0 ? ($distance + $site_width - 1) / $site_width : ($distance + $width + $site_width - 1) / $site_width}]
+    set x [expr {$end + $direction * $sites * $site_width}]
+    set clear 0
+    while {!$clear} {
+        set clear 1
+        foreach span [expr {[dict exists $fixed $y] ? [dict get $fixed $y] : {}}] {
+            lassign $span low high
+            if {$x < $high && $x + $width > $low} {
+                set x [expr {$direction > 0 ? $high : $low - $width}]
+                set clear 0
+            }
+        }
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend fixed $y [list $x [expr {$x + $width}]]
+}
 detailed_placement
+foreach move $moved {
+    [lindex $move 0] setPlacementStatus PLACED
+}
 optimize_mirroring
+puts "clock drivers moved from row ends at a memory: [llength $moved], left there: [llength [clock_drivers_at_row_ends $distance]]"
 check_placement -verbose
 global_connect
 

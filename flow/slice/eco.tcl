@@ -5,21 +5,10 @@ source flow/slice/reports.tcl
 source flow/common/names.tcl
 source flow/common/eco.tcl
 
-read_db $build_dir/route.odb
-rename_nets_apart_from_cells
-set db [ord::get_db]
-set block [ord::get_db_block]
+source flow/slice/eco_load.tcl
 
-source $platform_dir/liberty_suppressions.tcl
-define_corners slow fast
-foreach corner {slow fast} {
-    foreach lib [concat [cell_libs $corner $vts] [memory_libs]] {
-        read_liberty -corner $corner $lib
-    }
-}
-source $platform_dir/setRC.tcl
-set ::clock_tree_built 1
-read_constraints constraints/macsec_slice_flow.sdc
+load_routed_slice
+set block [ord::get_db_block]
 set masters_before [eco_begin $build_dir/route.spef $place_signal_layers $place_clock_layers $route_layer_adjustments]
 
 set reports $build_dir/reports

@@ -293,8 +293,11 @@ proc repeaters {prefix net x0 y0 x1 y1} {
 }
 
 # Slice tree: repeaters along the spine's centre line to its middle, an arm of repeaters to a hub
-# in each half, a buffer for each column of slices, and the column's north and south clock pins
-# on wires of equal length.
+# in each half, a buffer for each column of slices, and on wires of equal length from it a buffer
+# at each of the column's north and south clock pins. Each slice pin loads its net with 17.2 fF.
+# Hung straight on the column's net, two of them left it at 93 to 101 ps of slew once routed,
+# against the 60 ps it was built to, and the slices' registers 15 ps later than the top's at slow
+# in the flow's final timing (relayout-1).
 set pins {}
 foreach iterm $slice_pins {
     lappend pins [list $iterm {*}[centre $iterm]]
@@ -318,15 +321,16 @@ foreach group [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]
         set net [clock_buffer slice_clock_${side}_$column [mean [lmap pin $column_pins {lindex $pin 1}]] \
             [mean [lmap pin $column_pins {lindex $pin 2}]] $hub]
         foreach pin $column_pins {
-            [lindex $pin 0] connect $net
+            lassign $pin iterm x y
+            $iterm connect [clock_buffer slice_clock_pin_[[$iterm getInst] getName] $x $y $net]
         }
     }
 }
 
-# The eight latches of a slice sit at its west corner, some 60 um from the column's buffer, and
-# on the column's net they took its slew to 110 ps. They get a buffer of their own, half way
-# there. At a quarter of the way the latches, and at three quarters that buffer's input, saw
-# 80 ps of slew at global route.
+# The eight latches of a slice sit at its west corner, tens of um from the buffer at its clock
+# pin, and hung on the column's net they took its slew to 110 ps. They get a buffer of their own
+# on the pin's net, half way there. At a quarter of the way the latches, and at three quarters
+# that buffer's input, saw 80 ps of slew at global route.
 set latch_clocks {}
 foreach latch $crossing_latches {
     lassign $latch clock slice
@@ -334,9 +338,9 @@ foreach latch $crossing_latches {
 }
 dict for {name clocks} $latch_clocks {
     set slice_net [[[$block findInst $name] findITerm clk] getNet]
-    lassign [centre [[driver_of $slice_net] getInst]] column_x column_y
-    set x [expr {$column_x + ([mean [lmap clock $clocks {lindex [centre $clock] 0}]] - $column_x) / 2}]
-    set y [expr {$column_y + ([mean [lmap clock $clocks {lindex [centre $clock] 1}]] - $column_y) / 2}]
+    lassign [centre [[driver_of $slice_net] getInst]] pin_x pin_y
+    set x [expr {$pin_x + ([mean [lmap clock $clocks {lindex [centre $clock] 0}]] - $pin_x) / 2}]
+    set y [expr {$pin_y + ([mean [lmap clock $clocks {lindex [centre $clock] 1}]] - $pin_y) / 2}]
     set net [clock_buffer slice_clock_latch_$name $x $y $slice_net]
     foreach clock $clocks {
         $clock connect $net

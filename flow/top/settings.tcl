@@ -189,3 +189,5 @@ set eco_hold_window_buffer {BUFx2_ASAP7_75t_SL 9 19}
 set eco_hold_buffer_delay_slow 28
 # the buffer put half way along a long net that the strongest driver leaves over the slew limit
 set eco_split_buffer BUFx12f_ASAP7_75t_L
+# the buffer that takes a net's far loads where the reroute left it over sign-off's limit
+set eco_fanout_buffer $eco_split_buffer
