@@ -193,7 +193,9 @@ proc cut_order {window} {
     set cuts {}
     set start 0
     for {set chain 0} {$chain < $scan_chains} {incr chain} {
-        set end [expr {($chain + 1) * $count / $scan_chains}]
+        # the registers left are shared among the chains left, so that a cut moved off its mark
+        # is made up by those after it
+        set end [expr {$start + ($count - $start) / ($scan_chains - $chain)}]
         if {$chain < $scan_chains - 1} {
             for {set offset 0} {$offset <= $window} {incr offset} {
                 set found 0
