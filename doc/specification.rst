@@ -390,6 +390,7 @@ That takes about 80 latches a slice (estimate).
 Chain lengths are to be measured by scan insertion, and the flow's scan shift simulation shifts through all chains on the final netlists.
 
 Clock gates are ``ICGx1`` cells inferred by synthesis, with SE driven by ``scan_en``.
+The slice's uplink registers (``cfgup_*``) are not gated, since their enable follows ``cfgup_ready`` in the same cycle and a gate's early clock leaves that input too little of its budget.
 OpenSTA passes no clock edge through an ICG whose SE is held at 1.
 The flow therefore repairs with one SDC that leaves ``scan_en`` and ``test_mode`` free, and only sign-off sets them.
 In shift-mode sign-off ``scan_en`` stays free at the clock gates' SE pins and is set to 1 only at the SE pins of scan flops, and the run fails if any register has no clock.

@@ -11,6 +11,11 @@ set dont_use {DFFHQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_* SDF* ICG* *x1p*_ASAP7*
 set synth_period 888.889
 set synth_clock_gate {ICGx1_ASAP7_75t_R ENA:CLK:GCLK SE}
 set synth_clock_gate_min_registers 4
+# Registers that drive these output ports keep their enable on D. The uplink's registers load
+# while cfgup_ready is high, and behind a clock gate that enable met the gate's clock 140 ps
+# before the registers' mean, from which the port's budget counts: setup at the gate missed by
+# 8.3 ps on d38f2e5's slice, where the ungated bits of the same bus had 35 ps.
+set synth_clock_gate_exclude {cfgup_*}
 set synth_abc_driver BUFx2_ASAP7_75t_L
 set synth_abc_load 3.9
 set synth_tie_high {TIEHIx1_ASAP7_75t_L H}

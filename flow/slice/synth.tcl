@@ -31,6 +31,10 @@ synth -top $design -flatten -noabc
 opt_clean -purge
 
 lassign $synth_clock_gate gate_cell gate_pins gate_test
+# the excluded registers' enables become multiplexers first, so that no gate takes them
+foreach pattern $synth_clock_gate_exclude {
+    dffunmap -ce-only w:$pattern {%ci1:+[Q]}
+}
 clockgate -pos $gate_cell $gate_pins -tie_lo $gate_test -min_net_size $synth_clock_gate_min_registers
 
 # Name each register after its output, for equivalence. The command needs its yosys prefix,
