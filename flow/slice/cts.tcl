@@ -169,6 +169,41 @@ write_report $reports/cts_before_repair.rpt {
 
 repair_timing -setup -repair_tns 100
 
+# dout_credit meets one register, and its path is a window between setup at slow and hold at fast
+# (flat timing of relayout-2: +0.2 ps and -1.7 ps). Hold repair pads it with RVT buffers, whose
+# delay at fast is 0.53 of that at slow in Liberty (BUFx2), and five of them took 140 ps at slow
+# for 64 at fast there. Its hold is padded here first with SLVT buffers (0.61), to the hold margin
+# and cts_credit_pad_extra more for routing, so that the pad costs less at slow.
+proc credit_hold_slack {} {
+    set paths [find_timing_paths -from [get_ports dout_credit] -path_delay min -corner fast]
+    if {![llength $paths]} {
+        error "no hold path from dout_credit at the fast corner"
+    }
+    set path [lindex $paths 0]
+    return [list [get_property $path slack] [get_property $path endpoint]]
+}
+lassign [credit_hold_slack] slack endpoint
+set credit_pads 0
+set credit_register [get_full_name [get_cells -of_objects $endpoint]]
+lassign [[$block findInst $credit_register] getLocation] x y
+set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+puts [format "dout_credit hold at fast %.1f ps into %s" $slack [get_full_name $endpoint]]
+while {$slack < $cts_hold_margin + $cts_credit_pad_extra} {
+    if {$credit_pads >= $cts_credit_pad_limit} {
+        error [format "dout_credit hold still %.1f ps at fast after %d pad buffers" $slack $credit_pads]
+    }
+    insert_buffer -buffer_cell $cts_credit_pad_buffer -load_pins $endpoint -location $location \
+        -buffer_name credit_pad_$credit_pads -net_name credit_pad_net_$credit_pads
+    incr credit_pads
+    estimate_parasitics -placement
+    lassign [credit_hold_slack] slack endpoint
+}
+puts [format "dout_credit hold at fast %.1f ps after %d %s" $slack $credit_pads $cts_credit_pad_buffer]
+if {$credit_pads} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
 # A hold pass can stop with violations left (RSZ-0064) that a further pass repairs.
 for {set pass 0} {$pass < 3} {incr pass} {
     if {[sta::time_sta_ui [sta::worst_slack_cmd min]] >= $cts_hold_margin} break

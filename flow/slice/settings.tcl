@@ -105,6 +105,11 @@ set cts_root_buffer BUFx12_ASAP7_75t_L
 set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cts_memory_levels 2
 set cts_hold_margin 10
+# dout_credit's hold pad (see flow/slice/cts.tcl): SLVT buffers, at most this many, to this much
+# over the tree's hold margin (ps)
+set cts_credit_pad_buffer BUFx2_ASAP7_75t_SL
+set cts_credit_pad_limit 12
+set cts_credit_pad_extra 3
 set cts_clock_slew_limit 60
 # skew among the flops at the slow corner on placement parasitics, lockup latches apart
 set cts_skew_target 40
