@@ -470,9 +470,8 @@ Flat timing of both levels counts from the mean over every register it sees, mos
 The two references agree only when the slices' registers sit on the top's, so the top's tree must bring the slices' mean arrival within 5 ps of the top's registers' mean at the slow and at the fast corner on the routed top.
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
 The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
-On relayout-1's routed top it reads the slices +17.3 to +43.6 ps late at the slow corner, +8.5 to +31.4 ps at the typical and +4.7 to +26.0 ps at the fast one, so the tree misses this bound.
-Two causes are known: the top balances only the slices' mean, not each slice, on placement parasitics, and the views' latency is written with an ideal edge at the clock pin, where the tree's last buffers give about 60 ps.
-The mend belongs to the tree stage (each slice's pin on its own target, and views written with the edge that the tree gives) and is not made yet; ``slice_offset_drift`` stays pending.
+The tree balances the slices' mean on placement's estimate, plus the growth that routing adds to the slices' side against the registers' side (``cts_slice_route_growth`` in the top's settings, measured on a routed top), and aims within 5 ps at the slow and the fast corner.
+The routed figure and whether the bound is met are in the README's table, and a miss is listed as ``slice_offset_drift``.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.
 Measured on the slice's tree, that is up to 21 ps of setup at the slow corner and up to 12 ps of hold at the fast corner, and it grows by about 0.05 times the slice tree's later growth.
@@ -524,6 +523,7 @@ The slice's part is frozen with the slice, and the top's part is one buffer whos
 So the window is narrow only on slice 0 (2.7 ps), where the top's ECO had put an RVT hold buffer (11.6 ps at fast, 28.0 ps at slow, 2.4 times) before the input buffer, and elsewhere it is 11 to 26 ps wide but not centred: slice 5 misses hold with 26.1 ps of setup left.
 The flow read hold at fast within 1.6 ps of flat timing at every slice, and setup at slow 24.4 to 26.6 ps better, so its repairs centred the window on a setup figure that flat timing does not give.
 The flow's constraints now model flat timing on ``dout_credit`` (27 ps more maximum input delay, 12 ps minimum input delay), so that the ECO's hold buffers at these pins are SLVT window buffers where setup is short and fill the window from the hold side without overrunning flat setup.
+Inside the slice, the tree pads ``dout_credit``'s path with SLVT ``BUFx2`` ahead of hold repair, to the tree's hold margin and 3 ps more; their delay at fast is 0.61 of that at slow in Liberty, against 0.53 for the RVT buffers that hold repair puts, so the slice's part of the window costs less at slow.
 A what-if on release-3's flat timing that swaps only the input buffers reads slice 5 at +2.1 ps hold and +16.3 ps setup with a BUFx4 SLVT, and slice 0 at best at 0.0 and +1.6 ps (BUFx2 SLVT): slice 0 needs its RVT hold buffer replaced as well.
 The flop skew of that report (318.4 ps at slow) counts the TAP's registers on ``clk`` behind its multiplexer, which the 50 ps target leaves out; the skew among the top's own flops on the routed top was not measured apart.
 

@@ -8,8 +8,6 @@ SIGNOFF_TOP_THREADS := 8
 SIGNOFF_SLICE_OUT := $(BUILD)/signoff/macsec_slice
 SIGNOFF_TOP_OUT := $(BUILD)/signoff/macsec_top
 SIGNOFF_CORES := 15
-# 1: the release run records both levels' figures in runs/signoff.csv (see scripts/signoff.sh)
-SIGNOFF_RECORD ?=
 
 # inputs of the project's own checks, the final layouts and what sign-off extracted from them
 CHECK_SLICE_DB ?= $(SLICE)/final.odb
@@ -62,7 +60,7 @@ report-reg2reg:
 # the release run, both levels through GDS, sign-off of each, the project's own checks, the netlist
 # simulations and the hand-off, side by side where their inputs allow
 signoff:
-	@MAKE='$(MAKE)' SIGNOFF_RECORD=$(SIGNOFF_RECORD) CHECKS=$(CHECKS) SLICE_TREE=$(SLICE)/cts.odb SIGNOFF_CORES=$(SIGNOFF_CORES) \
+	@MAKE='$(MAKE)' CHECKS=$(CHECKS) SLICE_TREE=$(SLICE)/cts.odb SIGNOFF_CORES=$(SIGNOFF_CORES) \
 	  THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) CHECK_THREADS=$(CHECK_THREADS) \
 	  SIGNOFF_SLICE_THREADS=$(SIGNOFF_SLICE_THREADS) SIGNOFF_TOP_THREADS=$(SIGNOFF_TOP_THREADS) \
 	  SIGNOFF_SLICE_OUT=$(SIGNOFF_SLICE_OUT) SIGNOFF_TOP_OUT=$(SIGNOFF_TOP_OUT) scripts/signoff.sh

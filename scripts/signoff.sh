@@ -3,9 +3,6 @@ set -u -o pipefail
 
 work=$CHECKS
 stubs=${SIGNOFF_STUBS:-}
-# SIGNOFF_RECORD=1 writes each level's figures to runs/signoff.csv, for a release run after a
-# change that moves them
-record=${SIGNOFF_RECORD:+--record}
 cores=${SIGNOFF_CORES:-15}
 
 max() {
@@ -54,7 +51,7 @@ target() {
 
 # signoff exits 0 on OPEN, and only a last line SIGNOFF PASS counts
 release() {
-  run signoff run "$1" --release $record -j "$2" --out "$3" && tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
+  run signoff run "$1" --release -j "$2" --out "$3" && tail -n 1 "$log" | grep -q '^SIGNOFF PASS'
 }
 
 # A step waits for the steps named as its inputs and runs even when one of them failed, so that
