@@ -25,10 +25,10 @@ macsec_top,bench_fixed_bank_permille,1000
 macsec_top,bench_latency_cycles,14
 macsec_top,bench_shared_sa_permille,1000
 macsec_top,bench_throughput_permille,1000
-macsec_top,cell_area_um2,5047.16
+macsec_top,cell_area_um2,5322.88
 macsec_top,core_area_um2,165005
 macsec_top,die_area_um2,165299
-macsec_top,excepted_endpoints,666
+macsec_top,excepted_endpoints,648
 macsec_top,exceptions,20
 macsec_top,hold_slack_ns,0.002055
 macsec_top,max_delays_ns,30.8889
