@@ -470,7 +470,8 @@ Flat timing of both levels counts from the mean over every register it sees, mos
 The two references agree only when the slices' registers sit on the top's, so the top's tree must bring the slices' mean arrival within 5 ps of the top's registers' mean at the slow and at the fast corner on the routed top.
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
 The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
-The tree balances the slices' mean on placement's estimate, plus the growth that routing adds to the slices' side against the registers' side (``cts_slice_route_growth`` in the top's settings, measured on a routed top), and aims within 5 ps at the slow and the fast corner.
+The tree balances the slices' mean on placement's estimate, within 12 ps at the slow and the fast corner.
+Routing then moves the offset by an amount that depends on the tree built: between the tree stage's report and the final one, on the same views, relayout-2's slices moved 17.6 ps (slow) and 12.4 ps (fast) later against the top's registers, and relayout-3's, whose tree had allowed for relayout-2's growth, 10.3 and 11.5 ps earlier, so a fixed allowance for routing at the tree stage does not hold it.
 The routed figure and whether the bound is met are in the README's table, and a miss is listed as ``slice_offset_drift``.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.

@@ -604,14 +604,11 @@ for {set pass 0} {$pass < 6} {incr pass} {
 puts "clock balance: $balance_buffers delay buffers"
 
 # The slices' registers must meet the mean latency of the top's own at the slow and at the fast
-# corner alike. It comes after the slew buffers, which move both sides. The offset balanced is the
-# estimate's plus what routing adds (cts_slice_route_growth).
+# corner alike. It comes after the slew buffers, which move both sides.
 # register_latency brings the timing up to date, so it comes before the slices' arrivals
 proc slice_offset {corner} {
-    global cts_slice_route_growth
     set latency [register_latency clk $corner]
-    return [expr {[mean [slice_pin_arrivals $corner]] + [slice_insertion $corner] - $latency
-        + [dict get $cts_slice_route_growth $corner]}]
+    return [expr {[mean [slice_pin_arrivals $corner]] + [slice_insertion $corner] - $latency}]
 }
 proc slice_offsets {} {
     estimate_parasitics -placement
@@ -701,10 +698,10 @@ proc plus {first second {times 1}} {
 }
 set kinds {wire 2 register 1 register_slvt 1 slice 1}
 lassign [set offsets [slice_offsets]] slow fast
-puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers before balancing, routing's growth included" $slow $fast]
+puts [format "slices %.1f ps (slow) and %.1f ps (fast) off the top's registers before balancing" $slow $fast]
 set effects {}
 set first_step {0 0}
-if {[worst_of $offsets] > $cts_slice_aim} {
+if {[worst_of $offsets] > $cts_slice_tolerance} {
     add_delay slice_clock_trial register
     set one [shift $offsets [slice_offsets]]
     add_delay slice_clock_trial_second register
@@ -742,13 +739,13 @@ proc count_sets {kinds room} {
     return $sets
 }
 
-# Among the counts that bring both corners within the aim, each buffer must gain 2 ps at the
+# Among the counts that bring both corners within the tolerance, each buffer must gain 2 ps at the
 # worse corner, about what the 5% derate takes on its own delay. Failing those, the smallest
-# offset wins, and beyond the tolerance the flow stops. The counts are chosen again from what is left after each round, and elements are
+# offset wins. The counts are chosen again from what is left after each round, and elements are
 # only added.
 set delays 0
 set register_side 0
-for {set round 0} {$round < 3 && [worst_of $offsets] > $cts_slice_aim} {incr round} {
+for {set round 0} {$round < 3 && [worst_of $offsets] > $cts_slice_tolerance} {incr round} {
     set best_score ""
     foreach counts [count_sets $kinds [expr {$cts_slice_delay_limit - $delays}]] {
         set predicted $offsets
@@ -761,7 +758,7 @@ for {set round 0} {$round < 3 && [worst_of $offsets] > $cts_slice_aim} {incr rou
             set predicted [plus $predicted $first_step]
         }
         set worst [worst_of $predicted]
-        set within [expr {$worst <= $cts_slice_aim}]
+        set within [expr {$worst <= $cts_slice_tolerance}]
         set score [expr {$within ? $worst + 2 * $buffers : $worst}]
         if {$best_score eq "" || $within > $best_within || ($within == $best_within && $score < $best_score)} {
             set best $counts

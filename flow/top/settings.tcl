@@ -126,18 +126,8 @@ set cts_slice_middle_buffer BUFx16f_ASAP7_75t_L
 # Repeaters on the slice tree's trunk and arms at most this far apart (um). Over the 130 um from
 # the middle buffer to each hub the slew reached 95 ps at the slow corner.
 set cts_slice_trunk_step 90
-# The slices' registers against the top's own, at the slow and at the fast corner (ps): the tree
-# aims within the specification's 5 ps and stops the flow beyond 12.
-set cts_slice_aim 5
+# the slices' registers against the top's own, at the slow and at the fast corner (ps)
 set cts_slice_tolerance 12
-# The routed slices' registers come later against the top's own than the tree's estimate shows
-# (ps). Measured on relayout-2: the tree balanced them to -2.1 ps (slow) and +3.0 ps (fast), and
-# the project's clock tree check on the routed top read +25.7 to +35.1 ps (slow) and +17.2 to
-# +27.5 ps (fast), whose middles are 32.5 and 19.4 ps later. Of that, the routed slice tree's
-# trunk, arms and pin buffers (slice_clock_trunk_1 to slice_clock_pin_*) took 12 to 23 ps more
-# at slow than placement's estimate, and the root and the registers' side 10 to 16 ps less. The
-# tree balances the estimate plus this, so that the routed offset comes out near zero.
-set cts_slice_route_growth {slow 32.5 fast 19.4}
 set cts_slice_delay_limit 12
 # register-side delay elements besides cts_root_buffer, an SLVT buffer and the wire pair's buffer
 set cts_slice_slvt_buffer BUFx12_ASAP7_75t_SL
