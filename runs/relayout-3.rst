@@ -26,7 +26,16 @@ Between the tree's report and the final one the slices moved 10.3 ps (slow) and 
 
 The final report read setup -90.3 ps at slow on the slices' ``dout_credit`` pins on the flow's model of flat timing (which adds 27 ps of input delay and 20 ps of uncertainty there), and hold met at every corner.
 
-The project's checks and simulations that had run when this record was written: scan shift and BIST through the TAP on both levels, four-state, IR (both levels), SLVT share, scan chains, utilization and the hand-off, all passed.
+Top sign-off: SIGNOFF FAIL, 27 checks passed; failed:
+
+* ``slack``: setup -42.5 ps at SS in func, bist and tap (``dout7_credit`` into ``u_slice_7``, 8 endpoints) and in capture (``u_test_access.dr_shift[48]`` into ``scan_lockup_7_319``, 9 endpoints); hold is met (+4.5 ps at FF), where relayout-2 missed it by 10.2 ps.
+* ``crossings``: the status synchronizer's first stage ``u_test_access.u_status_sync.meta[1]`` feeds ``scan_lockup_0_1`` besides its second stage, so the top's scan stitch ended a chain segment on it in this layout; relayout-2's stitch of the same RTL passed.
+* ``record``: the setup slack (-42.6 ps, recorded 0).
+
+Coverage 99.77% of lines and 99.08% of branches; mutants 30 of 30 and 20 of 20.
+The clock tree check reads the slices -21.7 to -55.1 ps off the top's registers at slow and -12.6 to -34.7 ps at fast.
+The netlist simulations (scan shift and BIST through the TAP on both levels, four-state), IR (both levels), SLVT share, scan chains, utilization and the hand-off passed.
+The flat timing check had not finished when this record was written, and its figures are not given here.
 
 Outcome
 -------
