@@ -35,7 +35,9 @@ Top sign-off: SIGNOFF FAIL, 27 checks passed; failed:
 Coverage 99.77% of lines and 99.08% of branches; mutants 30 of 30 and 20 of 20.
 The clock tree check reads the slices -21.7 to -55.1 ps off the top's registers at slow and -12.6 to -34.7 ps at fast.
 The netlist simulations (scan shift and BIST through the TAP on both levels, four-state), IR (both levels), SLVT share, scan chains, utilization and the hand-off passed.
-The flat timing check had not finished when this record was written, and its figures are not given here.
+The flat timing check failed: setup -23.6 ps at slow in func, bist and tap (``dout_credit``; -45.8 ps in capture), hold -15.2 ps at slow and -7.8 ps at fast (``dout_credit`` -7.2 ps, ``din`` -3.2 ps at fast), against relayout-2's setup met and hold -1.7 ps.
+So ``dout_credit``'s window in flat timing read -30.8 ps here against -1.5 ps in relayout-2; with the slices 50 ps earlier against the top's registers the SLVT pad's own effect is not separated from the offset's, and the flow's estimate that flat timing moves little with the offset did not hold.
+The run took 4 h 0 min 37 s and ended with 18 steps passed and 3 failed (``signoff_top``, ``clock_tree``, ``flat_timing``).
 
 Outcome
 -------
