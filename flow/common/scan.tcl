@@ -152,3 +152,31 @@ proc buffer_tiles {net master tile prefix {max_loads 0}} {
         }
     }
 }
+
+# True when the instance's name matches one of the patterns, such as a synchronizer's first stage.
+proc matches_any {inst patterns} {
+    set name [plain [$inst getName]]
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# A branch's registers in stitch order, with none of the excluded ones last. The last register of
+# a branch may feed a lockup latch at the change of branch, and a synchronizer's first stage there
+# feeds the latch's D besides its second stage, which sign-off's crossings check fails (relayout-3:
+# u_test_access.u_status_sync.meta[1] into scan_lockup_0_1). The last register that is not excluded
+# moves to the end; the others keep their order.
+proc clear_branch_end {points patterns} {
+    for {set index [expr {[llength $points] - 1}]} {$index >= 0} {incr index -1} {
+        if {![matches_any [lindex $points $index 0] $patterns]} break
+    }
+    # a branch of excluded registers alone is left as it is, and the trace of the chains stops
+    # where one of them feeds a latch
+    if {$index < 0} {
+        return $points
+    }
+    return [concat [lreplace $points $index $index] [list [lindex $points $index]]]
+}

@@ -53,7 +53,7 @@ set order {}
 foreach centre [snake $centres [band_of $centres] $here] {
     set clock [lindex $centre 0]
     set points [dict get $branches $clock]
-    foreach point [snake $points [band_of $points] $here] {
+    foreach point [clear_branch_end [snake $points [band_of $points] $here] $scan_chain_end_exclusions] {
         lappend order [list [lindex $point 0] $clock]
         set here [lrange $point 1 2]
     }
@@ -67,8 +67,7 @@ set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set end [expr {($chain + 1) * $count / $scan_chains}]
     while {$end < $count && $end > $start + 1} {
-        set last [plain [[lindex $order [expr {$end - 1}] 0] getName]]
-        if {![llength [lmap pattern $scan_chain_end_exclusions {expr {[string match $pattern $last] ? 1 : [continue]}}]]} break
+        if {![matches_any [lindex $order [expr {$end - 1}] 0] $scan_chain_end_exclusions]} break
         incr end -1
     }
     lappend cuts [list $start $end]
@@ -143,6 +142,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops 0
     set chain_latches 0
     set downstream ""
+    set fed_latch ""
     set last ""
     while {![llength [$net getBTerms]] || [plain [[lindex [$net getBTerms] 0] getName]] ne "scan_in\[$chain\]"} {
         set driver [driver_of $net]
@@ -157,6 +157,11 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 if {$downstream ne "" && $clock ne $downstream} {
                     error "chain $chain: [plain [$inst getName]] launches onto another clock branch without a lockup latch on its own"
                 }
+                # every lockup latch: none is fed by a synchronizer's first stage
+                if {$fed_latch ne "" && [matches_any $inst $scan_chain_end_exclusions]} {
+                    error "chain $chain: [plain [$inst getName]], a synchronizer's first stage, feeds the lockup latch $fed_latch"
+                }
+                set fed_latch ""
                 if {$last eq ""} {
                     set last [plain [$inst getName]]
                 }
@@ -166,6 +171,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 incr flops
             }
             DLL* {
+                set fed_latch [plain [$inst getName]]
                 set downstream [[[$inst findITerm CLK] getNet] getName]
                 set net [[$inst findITerm D] getNet]
                 incr chain_latches

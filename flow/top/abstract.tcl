@@ -124,6 +124,20 @@ if {$ideal_clock} {
         puts [format "clock arcs moved by %.1f ps: %d" $growth [shift_clock_arcs $view $growth]]
     } else {
         state_reference $view clk
+
+        # The mean arrival of clk at the routed slice's registers after its clock pin, which the
+        # top's clock trim (flow/top/clock_trim.tcl) adds to each slice pin's arrival. The view's
+        # insertion delay, the middle of its shortest and longest tree path, lay 8 ps (slow) and
+        # 2.5 ps (fast) off that mean in relayout-2, which the clock tree check reads.
+        set times {}
+        dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+            lappend times [expr {[lindex [dict values $corners] 0] * 1e12}]
+        }
+        if {![llength $times]} {
+            error "no register of the routed slice is clocked by clk"
+        }
+        write_text $slice_views_dir/${slice_master}_$corner.latency [format "%.3f %d\n" \
+            [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]]
     }
 }
 if {$corner eq "slow"} {

@@ -9,9 +9,10 @@ source flow/common/names.tcl
 source flow/common/eco.tcl
 source flow/top/eco_load.tcl
 
-load_routed_top constraints/macsec_top_flow.sdc
+# the routed top after the clock trim (flow/top/clock_trim.tcl)
+load_routed_top constraints/macsec_top_flow.sdc trim
 set block [ord::get_db_block]
-set masters_before [eco_begin $build_dir/route.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
+set masters_before [eco_begin $build_dir/trim.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
 
 set reports $build_dir/reports
 write_report $reports/eco_before.rpt {

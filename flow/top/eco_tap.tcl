@@ -46,9 +46,9 @@ proc tap_path_pins {pin} {
 }
 
 if {[info exists ::env(FLOW_ECO_TAP_MODE)] && $::env(FLOW_ECO_TAP_MODE) eq "capture"} {
-    load_routed_top constraints/macsec_top_capture.sdc
+    load_routed_top constraints/macsec_top_capture.sdc trim
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/route.spef
+        read_spef -corner $corner $build_dir/trim.spef
     }
     set channel [open $build_dir/eco_tap_paths.txt]
     set entries [split [string trim [read $channel]] \n]
@@ -99,9 +99,9 @@ if {[info exists ::env(FLOW_ECO_TAP_MODE)] && $::env(FLOW_ECO_TAP_MODE) eq "capt
     }
     close $channel
 } else {
-    load_routed_top constraints/macsec_top_func.sdc
+    load_routed_top constraints/macsec_top_func.sdc trim
     foreach corner {slow fast} {
-        read_spef -corner $corner $build_dir/route.spef
+        read_spef -corner $corner $build_dir/trim.spef
     }
 
     set delays [dict create slow $eco_hold_buffer_delay_slow fast $eco_hold_buffer_delay]

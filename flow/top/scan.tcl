@@ -158,7 +158,7 @@ set order {}
 foreach centre [snake $centres [band_of $centres] $here] {
     set clock [lindex $centre 0]
     set points [dict get $branches $clock]
-    foreach point [snake $points [band_of $points] $here] {
+    foreach point [clear_branch_end [snake $points [band_of $points] $here] $scan_chain_end_exclusions] {
         lappend order [list [lindex $point 0] $clock]
         set here [lrange $point 1 2]
     }
@@ -166,25 +166,16 @@ foreach centre [snake $centres [band_of $centres] $here] {
 
 # A cut moves to the nearest change of branch within the window, so that a clock gate's
 # registers stay in one segment where they can. A cut that would leave a synchronizer's first
-# stage at the end of a segment then moves back, as in the slice.
+# stage at the end of a segment then moves back, as in the slice. Each branch already ends on a
+# register that is not one (clear_branch_end), so a cut at a change of branch needs no move.
 proc excluded {inst} {
     global scan_chain_end_exclusions
-    foreach pattern $scan_chain_end_exclusions {
-        if {[string match $pattern [plain [$inst getName]]]} {
-            return 1
-        }
-    }
-    return 0
+    return [matches_any $inst $scan_chain_end_exclusions]
 }
 
 proc start_excluded {inst} {
     global scan_chain_start_exclusions
-    foreach pattern $scan_chain_start_exclusions {
-        if {[string match $pattern [plain [$inst getName]]]} {
-            return 1
-        }
-    }
-    return 0
+    return [matches_any $inst $scan_chain_start_exclusions]
 }
 
 proc cut_order {window} {
@@ -382,11 +373,12 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                 if {$fed eq "register" && $clock ne $fed_clock} {
                     incr edge_changes
                 }
+                # every lockup latch, at a change of branch or at the segment's end
+                if {$fed eq "latch" && [excluded $inst]} {
+                    error "chain $chain: $name, a synchronizer's first stage, feeds the lockup latch $fed_latch"
+                }
                 if {$last eq ""} {
                     set last $name
-                    if {[excluded $inst]} {
-                        error "chain $chain: the top's segment ends on $name, a synchronizer's first stage"
-                    }
                 }
                 set first $name
                 set fed register
@@ -412,6 +404,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
                     incr branch_latches
                 }
                 set fed latch
+                set fed_latch $name
                 set fed_clock [[[$inst findITerm CLK] getNet] getName]
                 set net [[$inst findITerm D] getNet]
                 incr chain_latches

@@ -30,6 +30,23 @@ proc slice_insertion {corner} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
 
+# The routed slice's mean register latency after its clock pin, where its views were written
+# with it (flow/top/abstract.tcl, routed slice only), or "" where they were not.
+proc slice_latency {corner} {
+    global slice_views_dir slice_master
+    set file $slice_views_dir/${slice_master}_$corner.latency
+    if {![file exists $file]} {
+        return ""
+    }
+    set channel [open $file]
+    set words [string trim [read $channel]]
+    close $channel
+    if {[llength $words] != 2 || ![string is double -strict [lindex $words 0]]} {
+        error "$file: unread line '$words'"
+    }
+    return [lindex $words 0]
+}
+
 proc register_latency {clock corner} {
     set times {}
     dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
@@ -62,13 +79,20 @@ proc slice_pin_arrivals {corner} {
 proc report_slice_clock {file corners} {
     set channel [open $file a]
     puts $channel "slices  corner   pin min   pin max   insertion   registers mean   top registers mean   offset (ps)"
+    set kind "the view's insertion delay (middle of its shortest and longest tree path)"
     foreach corner $corners {
         set arrivals [slice_pin_arrivals $corner]
-        set insertion [slice_insertion $corner]
+        set insertion [slice_latency $corner]
+        if {$insertion eq ""} {
+            set insertion [slice_insertion $corner]
+        } else {
+            set kind "the routed slice's mean register latency"
+        }
         set slice_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $insertion}]
         set top_mean [register_latency clk $corner]
         puts $channel [format "        %-8s %7.1f %9.1f %11.1f %16.1f %20.1f %9.1f" $corner [tcl::mathfunc::min {*}$arrivals] \
             [tcl::mathfunc::max {*}$arrivals] $insertion $slice_mean $top_mean [expr {$slice_mean - $top_mean}]]
     }
+    puts $channel "insertion: $kind"
     close $channel
 }
