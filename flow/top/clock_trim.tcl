@@ -225,29 +225,66 @@ proc minus {first second} {
     return [lmap a $first b $second {lmap x $a y $b {expr {$x - $y}}}]
 }
 set_wire_rc -clock -layer $cts_wire_layer
-estimate_parasitics -placement
-set base [offsets]
+proc estimated {} {
+    estimate_parasitics -placement
+    return [offsets]
+}
+set base [estimated]
 set first [add_element register clock_trim_trial_0]
-set one [minus [offsets] $base]
+set one [minus [estimated] $base]
 set second [add_element register clock_trim_trial_1]
-set effects [dict create register [minus [minus [offsets] $base] $one]]
+set effects [dict create register [minus [minus [estimated] $base] $one]]
 remove_element $second
 remove_element $first
 set bonus [minus $one [dict get $effects register]]
 set trial [add_element register_wire clock_trim_trial_0]
-dict set effects register_wire [minus [minus [offsets] $base] $bonus]
+dict set effects register_wire [minus [minus [estimated] $base] $bonus]
 remove_element $trial
 set trial [add_element head clock_trim_trial_0]
-dict set effects head [minus [offsets] $base]
+dict set effects head [minus [estimated] $base]
 remove_element $trial
 set trials {}
 foreach name $slices {
     lappend trials [add_element pin clock_trim_trial_[llength $trials] $name]
 }
-dict set effects pin [minus [offsets] $base]
+dict set effects pin [minus [estimated] $base]
 foreach trial $trials {
     remove_element $trial
 }
+
+# The pin buffers' masters, finer steps than a buffer's delay: each of the tree's slew sizes in
+# each flavour, swapped on all eight pin buffers at once. A slice's effect then includes the
+# other pin buffer's on its column net, which the next round's measurement corrects.
+set pin_buffers {}
+foreach name $slices {
+    set inst [$block findInst slice_clock_pin_$name]
+    if {$inst eq "NULL"} {
+        error "no buffer slice_clock_pin_$name at the slice's clock pin"
+    }
+    lappend pin_buffers $inst
+}
+set original [lmap inst $pin_buffers {[$inst getMaster] getName}]
+set pin_masters {}
+foreach size $cts_slew_sizes {
+    set stem [regsub {_ASAP7_75t_\w+$} $size {}]
+    foreach vt $vts {
+        set master ${stem}_ASAP7_75t_$vt
+        if {[[ord::get_db] findMaster $master] ne "NULL" && $master ni $pin_masters} {
+            lappend pin_masters $master
+        }
+    }
+}
+set master_effects {}
+foreach master $pin_masters {
+    foreach inst $pin_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+    }
+    dict set master_effects $master [minus [estimated] $base]
+    foreach inst $pin_buffers name $original {
+        $inst swapMaster [[ord::get_db] findMaster $name]
+    }
+}
+estimate_parasitics -placement
 set channel [open $reports/clock_trim.rpt a]
 puts $channel "  effects on placement's estimate (slow/fast, ps), the first register-side element's extra apart:"
 puts $channel [format "    %-10s %13s %13s %13s %13s %13s" slice extra register register_wire head pin]
@@ -258,14 +295,23 @@ foreach name $slices index [lsearch -all $slices *] {
     }
     puts $channel [format "    %-10s %13s %13s %13s %13s %13s" {*}$row]
 }
+puts $channel "  effects of the pin buffers' masters, swapped on all eight (slow/fast, ps):"
+foreach name $slices index [lsearch -all $slices *] master $original {
+    puts $channel [format "    %-10s %-20s %s" $name $master [join [lmap candidate $pin_masters {
+        format "%s %+.1f/%+.1f" $candidate {*}[lindex [dict get $master_effects $candidate] $index]}] ", "]]
+}
 close $channel
 
 # The counts: register-side and head elements for all slices, then for each slice the pin
-# buffers that bring it nearest, judged at the worse corner. Fewest buffers among the counts
-# within 1 ps of the best.
-proc slice_value {index registers wires heads pins} {
-    global measured bonus effects
+# buffers and the pin buffer's master, judged at the worse corner. Among choices within the
+# tolerance the one with the fewest changes (buffers and swaps) wins; failing those, each change
+# must gain a quarter of a picosecond.
+proc slice_value {index registers wires heads pins {master ""}} {
+    global measured bonus effects master_effects original
     set value [lindex $measured $index]
+    if {$master ne "" && $master ne [lindex $original $index]} {
+        set value [lmap v $value e [lindex [dict get $master_effects $master] $index] {expr {$v + $e}}]
+    }
     if {$registers + $wires > 0} {
         set value [lmap v $value b [lindex $bonus $index] {expr {$v + $b}}]
     }
@@ -274,38 +320,72 @@ proc slice_value {index registers wires heads pins} {
     }
     return $value
 }
+proc score {value changes} {
+    global top_trim_tolerance
+    if {$value <= $top_trim_tolerance} {
+        return [list 0 $changes]
+    }
+    return [list 1 [expr {$value + 0.25 * $changes}]]
+}
+proc better {first second} {
+    return [expr {[lindex $first 0] < [lindex $second 0] ||
+        ([lindex $first 0] == [lindex $second 0] && [lindex $first 1] < [lindex $second 1])}]
+}
 set candidates {}
 for {set registers 0} {$registers <= $top_trim_common_limit} {incr registers} {
     for {set wires 0} {2 * $wires + $registers <= $top_trim_common_limit} {incr wires} {
         for {set heads 0} {$heads <= $top_trim_common_limit} {incr heads} {
             set pins {}
+            set masters {}
             set values {}
+            set swaps 0
             foreach index [lsearch -all $slices *] {
                 set chosen 0
+                set chosen_master [lindex $original $index]
                 set chosen_value [slice_value $index $registers $wires $heads 0]
-                for {set count 1} {$count <= $top_trim_pin_limit} {incr count} {
-                    set value [slice_value $index $registers $wires $heads $count]
-                    if {[worst [list $value]] < [worst [list $chosen_value]] - 0.5} {
-                        set chosen $count
-                        set chosen_value $value
+                set chosen_score [score [worst [list $chosen_value]] 0]
+                foreach master [concat [list [lindex $original $index]] $pin_masters] {
+                    for {set count 0} {$count <= $top_trim_pin_limit} {incr count} {
+                        set value [slice_value $index $registers $wires $heads $count $master]
+                        set changes [expr {$count + ($master ne [lindex $original $index])}]
+                        set this [score [worst [list $value]] $changes]
+                        if {[better $this $chosen_score]} {
+                            set chosen $count
+                            set chosen_master $master
+                            set chosen_value $value
+                            set chosen_score $this
+                        }
                     }
                 }
                 lappend pins $chosen
+                lappend masters $chosen_master
                 lappend values $chosen_value
+                incr swaps [expr {$chosen_master ne [lindex $original $index]}]
             }
-            set buffers [expr {$registers + 2 * $wires + $heads + [tcl::mathop::+ {*}$pins]}]
-            lappend candidates [list [worst $values] $buffers $registers $wires $heads $pins]
+            set buffers [expr {$registers + 2 * $wires + $heads + [tcl::mathop::+ {*}$pins] + $swaps}]
+            lappend candidates [list [worst $values] $buffers $registers $wires $heads $pins $masters]
         }
     }
 }
-set least [tcl::mathfunc::min {*}[lmap entry $candidates {lindex $entry 0}]]
-set chosen [lindex [lsort -integer -index 1 [lmap entry $candidates {expr {[lindex $entry 0] <= $least + 1.0 ? $entry : [continue]}}]] 0]
-lassign $chosen value buffers registers wires heads pins
+set chosen ""
+foreach entry $candidates {
+    set this [score {*}[lrange $entry 0 1]]
+    if {$chosen eq "" || [better $this $chosen_score]} {
+        set chosen $entry
+        set chosen_score $this
+    }
+}
+lassign $chosen value buffers registers wires heads pins masters
 set channel [open $reports/clock_trim.rpt a]
 puts $channel [format "  chosen: %d register, %d register_wire, %d head and %s pin elements, %.1f ps worst predicted" \
     $registers $wires $heads [join $pins /] $value]
+foreach name $slices master $masters from $original {
+    if {$master ne $from} {
+        puts $channel "    slice_clock_pin_$name: $from to $master"
+    }
+}
 close $channel
-if {!$buffers || $value >= [worst $measured]} {
+if {!$buffers || ![better [score $value $buffers] [score [worst $measured] 0]]} {
     set channel [open $reports/clock_trim.rpt a]
     puts $channel "  no count of elements improves on the measured offsets; nothing changed"
     close $channel
@@ -332,7 +412,14 @@ foreach name $slices count $pins {
         add_element pin clock_trim_${round}_[incr index] $name
     }
 }
-eco_finish [dict create buffers [llength $trim_cells] cells $trim_cells nets $trim_nets skipped {}] {} {} \
+set resized {}
+foreach inst $pin_buffers master $masters from $original {
+    if {$master ne $from} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        lappend resized $inst
+    }
+}
+eco_finish [dict create buffers [llength $trim_cells] cells $trim_cells nets $trim_nets skipped {}] $resized {} \
     $reports/clock_trim_${round}_congestion.rpt $build_dir/eco_reroute.txt
 check_supplies 0
 write_db $build_dir/eco_edit.odb
