@@ -471,7 +471,10 @@ The two references agree only when the slices' registers sit on the top's, so th
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
 The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
 The tree balances the slices' mean on placement's estimate, within 12 ps at the slow and the fast corner.
-Routing then moves the offset by an amount that depends on the tree built: between the tree stage's report and the final one, on the same views, relayout-2's slices moved 17.6 ps (slow) and 12.4 ps (fast) later against the top's registers, and relayout-3's, whose tree had allowed for relayout-2's growth, 10.3 and 11.5 ps earlier, so a fixed allowance for routing at the tree stage does not hold it.
+Routing then moves the offset by an amount that depends on the tree built and differs from slice to slice, so the top's ECO begins with a clock trim on the routed top's own extraction (``flow/top/clock_trim.tcl``).
+Each round of the trim measures each slice's mean, its clock pin's arrival plus the routed slice's mean register latency, against the top's registers' mean at the slow and the fast corner.
+Where a slice is more than 2.5 ps off it chooses, from effects timed by trial on placement's estimate, delay buffers on the registers' side of the branch (every slice earlier), ahead of the slices' head (every slice later) or ahead of one slice's pin buffer, and another master for a slice's pin buffer among the tree's sizes and flavours, whose steps are finer than a buffer's delay and keep their own shares of it at the two corners.
+The edits are routed and extracted, and the next round measures again; after two rounds of edits the trim reports what is left.
 The routed figure and whether the bound is met are in the README's table, and a miss is listed as ``slice_offset_drift``.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.
