@@ -281,6 +281,7 @@ The slice holds a link credit in a cycle when the descriptors loaded into ``dout
 Together with the issue choice and the match (Crossbar), this fixes the edge at which every such descriptor leaves, and the testbench compares each release with it in every run.
 A configuration write in flight together with draws can block a bank or hold a taken descriptor, which the comparison does not follow, so it stops there until the next core reset.
 ``test=schedule`` loads two slices with repeated bank patterns that share one bank, for each bank in turn, and then puts each slice in turn on its own bank and the next while the others draw banks at random.
+``test=reset`` ends with a core reset taken with slice 1's accept pointer on bank 4, after which slice 1's first offer is of banks 2 and 5 in one first pass, so an accept pointer that the reset does not return to 0 moves a release.
 
 Configuration
 -------------

@@ -263,6 +263,7 @@ module macsec_tb;
   longint schedule_checked;
   longint second_choices;
   longint second_wrapped [SLICES];
+  longint first_choices [SLICES];
 
   // variable loop bounds, so that Verilator does not unroll and copy the loop bodies
   int slice_count;
@@ -763,6 +764,8 @@ module macsec_tb;
         offer[b] = grant_first[b] == s;
       accept_first[s] = round_robin(offer, accept_pointer[s]);
       source_taken[s] = offer != '0;
+      if ($countones(offer) > 1)
+        first_choices[s]++;
     end
     for (int b = 0; b < SLICES; b++)
       bank_taken[b] = grant_first[b] >= 0 && accept_first[grant_first[b]] == b;
@@ -1985,7 +1988,36 @@ module macsec_tb;
     both_resets();
     wait_ready();
     read_all_tables(1);
-    summary = "both resets at minimum length from power-on and in traffic, rst_n alone in traffic across a TAP scan, trst_n alone in traffic and mid-scan; din_ready and dout_valid low in reset and for the clear after it, a first access right after each reset, written entries read on every slice and every table entry cleared after each core reset, the TAP kept across a core reset, traffic and tables kept across a TAP reset";
+    accept_pointer_reset();
+    summary = "both resets at minimum length from power-on and in traffic, rst_n alone in traffic across a TAP scan, trst_n alone in traffic and mid-scan; din_ready and dout_valid low in reset and for the clear after it, a first access right after each reset, written entries read on every slice and every table entry cleared after each core reset, the TAP kept across a core reset, traffic and tables kept across a TAP reset, slice 1's accept pointer back at bank 0 after a core reset";
+  endtask
+
+  // A core reset returns the crossbar's accept pointers to bank 0. Slice 1's last accept before
+  // the reset is bank 3, which leaves its pointer on bank 4. After the reset its first offer is
+  // of banks 2 and 5 at once: slices 0 and 1 read a PN of bank 2 in the same cycle, bank 2 grants
+  // slice 0, and in the next cycle it grants slice 1 while bank 5 grants slice 1's second read.
+  // From bank 0 slice 1 accepts bank 2; a pointer kept across the reset takes bank 5 first and
+  // releases the read of bank 2 a cycle late, which the issue and match rules judge. PN reads
+  // pass the banks and need no table written, so the reset queues no reads of written entries.
+  task automatic accept_pointer_reset();
+    longint choices;
+    if (slice_count < 2)
+      return;
+    cfg_read(1, TABLE_PN, sa_index(40, 3));
+    sync_inputs();
+    drain();
+    wait_edges(10);
+    core_reset();
+    wait_ready();
+    wait_edges(10);
+    choices = first_choices[1];
+    cfg_read(0, TABLE_PN, sa_index(41, 2));
+    cfg_read(1, TABLE_PN, sa_index(42, 2));
+    cfg_read(1, TABLE_PN, sa_index(43, 5));
+    sync_inputs();
+    drain();
+    if (first_choices[1] != choices + 1)
+      fail($sformatf("bench: slice 1 was offered several banks in %0d first passes after the core reset, 1 planned", first_choices[1] - choices));
   endtask
 
   // A PN write on the writer and two draws of the written SA behind it. The first draw can be taken
@@ -3095,6 +3127,7 @@ module macsec_tb;
     for (int s = 0; s < slice_count; s++) begin
       schedule_order[s] = 0;
       second_wrapped[s] = 0;
+      first_choices[s] = 0;
       clearing[s] = 0;
       din_data[s] = '0;
       din_valid[s] = 1'b0;
