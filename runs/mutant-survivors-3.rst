@@ -62,4 +62,6 @@ slice   12 of 12 pass          30 of 30, 19 of 20          99.65%, 99.61%
 
 The slice's survivor is 108, shown equivalent in mutant-survivors-2.
 The mutants check draws its own mutants, and this draw does not hold the accept pointers' reset, so the line above from the scratch build is the only run of this mutant.
+The grant pointers' reset (``grant_mask[b] <= '1;``) has the same form, so its removal was built and run the same way on the new bench: ``test=reset,reset_credits`` and ``test=reset_bist`` fail (first error ``ERROR reset at 2086.356 ns, edge 2350: slice 0 output 309 (accepted at edge 2336, bank request at edge 2343): not released, due now by the issue and match rules``), since after a core reset several slices' reads of the written entries reach one bank in the same cycle.
+
 The layout and the timing of both levels are not touched by this change and were not run again.
