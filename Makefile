@@ -18,11 +18,12 @@ OPENROAD_ROUTE := env TMPDIR=/tmp FLOW_THREADS=$(ROUTE_THREADS) openroad -exit -
 TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
 stamp = @$(PYTHON) scripts/stamp.py $@ $(filter-out FORCE,$^) --value "$(TOOL_VERSIONS)"
 
-# Timing ECO on a routed level (slice or top), with a level's own steps after the first
-# extraction if any (the third to fifth arguments, each run as a step of its own, so that a
-# failing one stops the stage). The shell script runs the rounds.
+# Timing ECO on a routed level (slice or top), with a level's own steps before hold repair if any
+# (the third to fifth arguments, each run as a step of its own, so that a failing one stops the
+# stage). The shell script runs the sessions, rounds and passes.
 ECO_SCRIPTS := flow/common/eco.sh flow/common/extract.tcl flow/common/eco.tcl flow/common/eco_route.tcl \
-  flow/common/eco_slew.tcl flow/common/eco_settings.tcl flow/common/unroute.tcl flow/common/names.tcl
+  flow/common/eco_slew.tcl flow/common/eco_clock.tcl flow/common/eco_clock_check.tcl flow/common/eco_settings.tcl \
+  flow/common/unroute.tcl flow/common/names.tcl
 define eco_recipe
 OPENROAD="$(OPENROAD)" OPENROAD_ROUTE="$(OPENROAD_ROUTE)" flow/common/eco.sh $(1) $(2) $(foreach step,3 4 5,$(if $($(step)),'$($(step))'))
 endef

@@ -472,10 +472,12 @@ The two references agree only when the slices' registers sit on the top's, so th
 Each picosecond of difference moves the flat budget of every top port by about the same amount, against setup at the slow corner or against hold at the fast one.
 The project's clock tree check reads each slice's mean against the top's registers' mean on the routed top, with the signed-off netlists and extracted parasitics of both levels, at the slow, typical and fast corners, and fails where one is more than 5 ps off.
 The tree balances the slices' mean on placement's estimate, within 12 ps at the slow and the fast corner.
-Routing then moves the offset by an amount that depends on the tree built and differs from slice to slice, so the top's ECO begins with a clock trim on the routed top's own extraction (``flow/top/clock_trim.tcl``).
-Each round of the trim measures each slice's mean, its clock pin's arrival plus the routed slice's mean register latency, against the top's registers' mean at the slow and the fast corner.
+Routing then moves the offset by an amount that depends on the tree built and differs from slice to slice, so the top's ECO trims the clock on the routed top's own extraction (``flow/top/clock_trim.tcl``), after its setup repair and the repair of the clock's slew and before its hold repair, and no later step of the ECO changes a clock net.
+Each round of the trim first gives a stronger driver to, or routes again, every clock net whose sinks see an edge slower than the ECO's clock slew limit of 60 ps, the trim's own nets among them, and then measures each slice's mean, its clock pin's arrival plus the routed slice's mean register latency, against the top's registers' mean at the slow and the fast corner.
 Where a slice is more than 2.5 ps off it chooses, from effects timed by trial on placement's estimate, delay buffers on the registers' side of the branch (every slice earlier), ahead of the slices' head (every slice later) or ahead of one slice's pin buffer, and another master for a slice's pin buffer among the tree's sizes and flavours, whose steps are finer than a buffer's delay and keep their own shares of it at the two corners.
 The edits are routed and extracted, and the next round measures again; after two rounds of edits the trim reports what is left.
+Hold repair then reads the clock as the trim's last round measured it.
+The ECO's last step compares every clock net of the result, its driver, loads, places and wire, with the records that the trim's last measurement and hold repair wrote; where one differs, the trim and hold repair run again on the result, and the stage stops after three passes.
 The routed figure and whether the bound is met are in the README's table, and a miss is listed as ``slice_offset_drift``.
 
 The slices' timing views leave out the slice's own OCV on its paths from a pin to its registers.

@@ -101,7 +101,7 @@ $(SLICE)/stamps/route: $(SLICE)/cts.odb flow/slice/route.tcl flow/slice/reports.
 $(SLICE)/eco.odb: $(SLICE)/stamps/eco
 	$(call eco_recipe,slice,$(SLICE))
 
-$(SLICE)/stamps/eco: $(SLICE)/route.odb $(ECO_SCRIPTS) flow/slice/eco.tcl flow/slice/eco_load.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
+$(SLICE)/stamps/eco: $(SLICE)/route.odb $(ECO_SCRIPTS) flow/slice/eco.tcl flow/slice/eco_hold.tcl flow/slice/eco_load.tcl flow/slice/reports.tcl $(SLICE_COMMON) $(SLICE_SDC) FORCE
 	$(stamp) --settings flow/slice/settings.tcl:eco
 
 $(SLICE)/final.odb: $(SLICE)/stamps/final

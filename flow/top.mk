@@ -138,7 +138,7 @@ $(TOP)/stamps/route: $(TOP)/route_global.odb flow/top/route.tcl flow/common/asap
 $(TOP)/eco.odb: $(TOP)/stamps/eco
 	$(call eco_recipe,top,$(TOP),. flow/top/clock_trim.sh,$(OPENROAD) -log $(TOP)/logs/eco_tap.log flow/top/eco_tap.tcl,FLOW_ECO_TAP_MODE=capture $(OPENROAD) -log $(TOP)/logs/eco_tap_capture.log flow/top/eco_tap.tcl)
 
-$(TOP)/stamps/eco: $(TOP)/route.odb $(ECO_SCRIPTS) flow/top/clock_trim.sh flow/top/clock_trim.tcl flow/top/eco.tcl flow/top/eco_tap.tcl flow/top/eco_load.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) \
+$(TOP)/stamps/eco: $(TOP)/route.odb $(ECO_SCRIPTS) flow/top/clock_trim.sh flow/top/clock_trim.tcl flow/top/eco.tcl flow/top/eco_hold.tcl flow/top/eco_tap.tcl flow/top/eco_load.tcl flow/slice/reports.tcl $(TOP_COMMON) $(TOP_SDC) \
   $(TOP_SLICE_FINAL_VIEWS) FORCE
 	$(stamp) --settings flow/top/settings.tcl:eco
 

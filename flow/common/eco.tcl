@@ -281,8 +281,14 @@ proc eco_insert_chain {result iterm count master at_macro_pin} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     $iterm disconnect
     set upstream $net
+    set name_index [dict get $result buffers]
     for {set index 0} {$index < $count} {incr index} {
-        set buffer_name eco_hold_[dict get $result buffers]
+        # names stay apart from those of an earlier pass of hold repair
+        while {[$block findInst eco_hold_$name_index] ne "NULL"} {
+            incr name_index
+        }
+        set buffer_name eco_hold_$name_index
+        incr name_index
         set buffer [odb::dbInst_create $block [$db findMaster $master] $buffer_name]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
@@ -453,4 +459,132 @@ proc eco_begin {spef signal_layers clock_layers adjustments} {
         dict set masters_before $inst [[$inst getMaster] getName]
     }
     return $masters_before
+}
+
+# Clock nets whose sinks see an edge slower than slew_limit are mended before anything is measured
+# on the clock: the driver goes one drive step up where it is a buffer or an inverter that can,
+# and the net is routed again otherwise (a port's net, a clock gate's output), once: a net named
+# in rerouted, routed again in an earlier round, is left. Returns the nets found, each with its
+# worst slew and the mend, the cells resized to another width, for eco_finish, and the nets to
+# route again, which are marked here.
+proc eco_clock_slew_edit {slew_limit steps dont_use rerouted} {
+    set db [ord::get_db]
+    set found {}
+    set resized {}
+    set reroute {}
+    foreach entry [eco_strayed_clock_nets $slew_limit] {
+        lassign $entry net slew
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        set stronger ""
+        if {$driver ne "" && [regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+            set stronger [eco_stronger_master [[$driver getMaster] getName] $steps $dont_use]
+        }
+        if {$stronger ne ""} {
+            set before [$driver getMaster]
+            $driver swapMaster [$db findMaster $stronger]
+            if {[$before getWidth] != [[$driver getMaster] getWidth]} {
+                lappend resized $driver
+            }
+            lappend found [list $net $slew "[$before getName] to $stronger"]
+        } elseif {[$net getName] in $rerouted} {
+            lappend found [list $net $slew "left, routed again in an earlier round"]
+        } else {
+            lappend reroute [list $net $slew]
+            lappend found [list $net $slew reroute]
+        }
+    }
+    eco_mark_for_reroute [lmap entry $reroute {lindex $entry 0}]
+    sta::delays_invalid
+    return [list $found $resized $reroute]
+}
+
+# The clock as the database holds it, one line per clock net (typed CLOCK, or reaching a pin that
+# the cell's view marks as a clock pin): its name, its pins with their cells' masters and places,
+# and a checksum of its routed wire. Two databases whose lines agree have the same clock nets,
+# drivers, loads and wires.
+proc eco_clock_signature {} {
+    set lines {}
+    foreach net [[ord::get_db_block] getNets] {
+        set clock [expr {[$net getSigType] eq "CLOCK"}]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+                set clock 1
+            }
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        if {!$clock} continue
+        foreach bterm [$net getBTerms] {
+            lappend pins "port [$bterm getName]"
+        }
+        set wire [$net getWire]
+        set shape "no wire"
+        if {$wire ne "NULL"} {
+            set data {}
+            set count [$wire length]
+            for {set index 0} {$index < $count} {incr index} {
+                lappend data [$wire getOpcode $index] [$wire getData $index]
+            }
+            set shape "wire $count [zlib crc32 $data]"
+        }
+        set pins [lsort $pins]
+        lappend lines "[$net getName] pins [llength $pins] [zlib crc32 [join $pins \n]] $shape"
+    }
+    return [lsort $lines]
+}
+
+proc eco_write_clock_signature {file} {
+    set channel [open $file w]
+    puts $channel [join [eco_clock_signature] \n]
+    close $channel
+}
+
+# The clock nets whose line differs between a written signature and the loaded database, or that
+# only one of them holds.
+proc eco_clock_changes {file} {
+    set channel [open $file]
+    set before [split [string trim [read $channel]] \n]
+    close $channel
+    set now [eco_clock_signature]
+    set names {}
+    foreach line $before {
+        dict set names [lindex $line 0] [list $line ""]
+    }
+    foreach line $now {
+        set name [lindex $line 0]
+        if {[dict exists $names $name]} {
+            dict set names $name [list [lindex [dict get $names $name] 0] $line]
+        } else {
+            dict set names $name [list "" $line]
+        }
+    }
+    set changed {}
+    dict for {name pair} $names {
+        if {[lindex $pair 0] ne [lindex $pair 1]} {
+            lappend changed $name
+        }
+    }
+    return [list [llength $before] [llength $now] $changed]
+}
+
+# Hold repair's report: its buffers, the endpoints it left or served apart, and the clock nets over
+# the clock slew limit that the clock's slew repair left.
+proc eco_write_hold {file pass hold left slew_limit} {
+    set channel [open $file w]
+    puts $channel "pass $pass: hold buffers: [dict get $hold buffers]"
+    puts $channel "hold endpoints left or served apart: [llength [dict get $hold skipped]]"
+    foreach line [dict get $hold skipped] {
+        puts $channel "  $line"
+    }
+    puts $channel "clock nets over $slew_limit ps, left by the clock's slew repair: [llength $left]"
+    foreach entry $left {
+        puts $channel [format "  %s, %.1f ps" [[lindex $entry 0] getName] [lindex $entry 1]]
+    }
+    close $channel
 }

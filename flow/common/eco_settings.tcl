@@ -10,7 +10,13 @@ set eco_setup_margin 15
 set eco_hold_buffer BUFx2_ASAP7_75t_R
 set eco_hold_buffer_delay 11
 set eco_hold_buffer_delay_slow 25
+# Clock nets whose sinks see a slower edge get a stronger driver, or are routed again, before the
+# clock is measured, in at most the given rounds; what is left is listed in reports/eco_clock.rpt.
 set eco_clock_slew_limit 60
+set eco_clock_rounds 3
+# passes of the clock's measurement and hold repair, each again after the clock check finds a
+# clock net changed since them, before the stage stops
+set eco_clock_passes 3
 set eco_route_iterations 8
 set eco_reroute_halo 0.0
 # rounds of judging slew on the extracted reroute and splitting what is over, before the stage stops

@@ -8,17 +8,18 @@ source flow/common/names.tcl
 source flow/common/eco.tcl
 source flow/top/eco_load.tcl
 
-# Clock trim of the routed top, ahead of its timing ECO. The tree stage balances the slices'
-# registers against the top's own on placement's estimate, and routing then moved them by an
-# amount that depends on the tree built: 17.6 ps (slow) and 12.4 ps (fast) later in relayout-2,
-# 10.3 and 11.5 ps earlier in relayout-3, so that no allowance at the tree stage holds. Each
-# round here reads the routed top on its own extraction, measures each slice's mean register
-# arrival (its clock pin's arrival plus the routed slice's mean register latency) against the
-# mean of the top's own registers at slow and fast, and where a slice is off by more than the
-# tolerance puts delay buffers on the clock: on the registers' side of the branch (all slices
-# earlier), ahead of the slices' head (all later), or ahead of one slice's pin buffer (that slice
-# later). The make rule routes the edits, extracts and runs the next round.
+# Clock trim of the routed top, in its timing ECO after setup repair and before hold repair. The
+# tree stage balances the slices' registers against the top's own on placement's estimate, and
+# routing then moved them by an amount that depends on the tree built: 17.6 ps (slow) and 12.4 ps
+# (fast) later in relayout-2, 10.3 and 11.5 ps earlier in relayout-3, so that no allowance at the
+# tree stage holds. Each round here reads the routed top on its own extraction, measures each
+# slice's mean register arrival (its clock pin's arrival plus the routed slice's mean register
+# latency) against the mean of the top's own registers at slow and fast, and where a slice is off by
+# more than the tolerance puts delay buffers on the clock: on the registers' side of the branch (all
+# slices earlier), ahead of the slices' head (all later), or ahead of one slice's pin buffer (that
+# slice later). The make rule routes the edits, extracts and runs the next round.
 set round $::env(FLOW_TRIM_ROUND)
+set pass $::env(FLOW_ECO_PASS)
 load_routed_top constraints/macsec_top_flow.sdc trim
 foreach corner {slow fast} {
     read_spef -corner $corner $build_dir/trim.spef
@@ -80,25 +81,29 @@ proc report_offsets {title offsets} {
     foreach name $slices pair $offsets {
         puts $channel [format "  %-10s %+7.1f ps (slow) %+7.1f ps (fast)" $name {*}$pair]
     }
-    puts $channel [format "  worst %.1f ps, tolerance %.1f ps" [worst $offsets] $::top_trim_tolerance]
+    puts $channel [format "  worst %.1f ps, tolerance %.1f ps" [worst $offsets] $::eco_trim_tolerance]
     close $channel
 }
 
 set measured [offsets]
-report_offsets "round $round: slices' mean register arrival against the top's registers' mean, routed extraction" $measured
+report_offsets "pass $pass, round $round: slices' mean register arrival against the top's registers' mean, routed extraction" $measured
+# With nothing to edit, the clock as measured here is written down for the ECO's clock check.
 proc finish {reroute} {
     global build_dir
+    if {!$reroute} {
+        eco_write_clock_signature $build_dir/reports/clock_measured.sig
+    }
     set channel [open $build_dir/eco_reroute.txt w]
     puts $channel $reroute
     close $channel
 }
-if {[worst $measured] <= $top_trim_tolerance} {
+if {[worst $measured] <= $eco_trim_tolerance} {
     finish 0
     exit
 }
-if {$round > $top_trim_rounds} {
+if {$round > $eco_trim_rounds} {
     set channel [open $reports/clock_trim.rpt a]
-    puts $channel "  left as it is after $top_trim_rounds rounds"
+    puts $channel "  left as it is after $eco_trim_rounds rounds"
     close $channel
     finish 0
     exit
@@ -181,24 +186,24 @@ proc register_loads {} {
 # pin: a buffer ahead of one slice's pin buffer, which delays that slice alone.
 proc add_element {kind name {slice ""}} {
     global block branch head_side cts_slice_trunk_step
-    global top_trim_register_buffer top_trim_wire_buffer top_trim_slice_buffer top_trim_pin_buffer
+    global eco_trim_register_buffer eco_trim_wire_buffer eco_trim_slice_buffer eco_trim_pin_buffer
     switch $kind {
         register {
             lassign [centre_of [[driver_of $branch] getInst]] x y
-            return [list [trim_buffer $name $top_trim_register_buffer [register_loads] $x $y]]
+            return [list [trim_buffer $name $eco_trim_register_buffer [register_loads] $x $y]]
         }
         register_wire {
             lassign [centre_of [[driver_of $branch] getInst]] x y
             set core [$block getCoreArea]
             set step [ord::microns_to_dbu $cts_slice_trunk_step]
             set far_x [expr {$x < ([$core xMin] + [$core xMax]) / 2 ? $x + $step : $x - $step}]
-            set out [trim_buffer ${name}_out $top_trim_wire_buffer [register_loads] $far_x $y]
+            set out [trim_buffer ${name}_out $eco_trim_wire_buffer [register_loads] $far_x $y]
             set loads [lmap iterm [[[$out findITerm Y] getNet] getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-            return [list [trim_buffer ${name}_back $top_trim_wire_buffer $loads $x $y] $out]
+            return [list [trim_buffer ${name}_back $eco_trim_wire_buffer $loads $x $y] $out]
         }
         head {
             lassign [centre_of [$head_side getInst]] x y
-            return [list [trim_buffer $name $top_trim_slice_buffer [list $head_side] $x $y]]
+            return [list [trim_buffer $name $eco_trim_slice_buffer [list $head_side] $x $y]]
         }
         pin {
             set pin_buffer [$block findInst slice_clock_pin_$slice]
@@ -206,7 +211,7 @@ proc add_element {kind name {slice ""}} {
                 error "no buffer slice_clock_pin_$slice at the slice's clock pin"
             }
             lassign [centre_of $pin_buffer] x y
-            return [list [trim_buffer $name $top_trim_pin_buffer [list [$pin_buffer findITerm A]] $x $y]]
+            return [list [trim_buffer $name $eco_trim_pin_buffer [list [$pin_buffer findITerm A]] $x $y]]
         }
     }
     error "unknown trim element $kind"
@@ -321,8 +326,8 @@ proc slice_value {index registers wires heads pins {master ""}} {
     return $value
 }
 proc score {value changes} {
-    global top_trim_tolerance
-    if {$value <= $top_trim_tolerance} {
+    global eco_trim_tolerance
+    if {$value <= $eco_trim_tolerance} {
         return [list 0 $changes]
     }
     return [list 1 [expr {$value + 0.25 * $changes}]]
@@ -332,9 +337,9 @@ proc better {first second} {
         ([lindex $first 0] == [lindex $second 0] && [lindex $first 1] < [lindex $second 1])}]
 }
 set candidates {}
-for {set registers 0} {$registers <= $top_trim_common_limit} {incr registers} {
-    for {set wires 0} {2 * $wires + $registers <= $top_trim_common_limit} {incr wires} {
-        for {set heads 0} {$heads <= $top_trim_common_limit} {incr heads} {
+for {set registers 0} {$registers <= $eco_trim_common_limit} {incr registers} {
+    for {set wires 0} {2 * $wires + $registers <= $eco_trim_common_limit} {incr wires} {
+        for {set heads 0} {$heads <= $eco_trim_common_limit} {incr heads} {
             set pins {}
             set masters {}
             set values {}
@@ -345,7 +350,7 @@ for {set registers 0} {$registers <= $top_trim_common_limit} {incr registers} {
                 set chosen_value [slice_value $index $registers $wires $heads 0]
                 set chosen_score [score [worst [list $chosen_value]] 0]
                 foreach master [concat [list [lindex $original $index]] $pin_masters] {
-                    for {set count 0} {$count <= $top_trim_pin_limit} {incr count} {
+                    for {set count 0} {$count <= $eco_trim_pin_limit} {incr count} {
                         set value [slice_value $index $registers $wires $heads $count $master]
                         set changes [expr {$count + ($master ne [lindex $original $index])}]
                         set this [score [worst [list $value]] $changes]
@@ -404,12 +409,12 @@ set trim_nets {}
 set index 0
 foreach kind {register register_wire head} count [list $registers $wires $heads] {
     for {} {$count > 0} {incr count -1} {
-        add_element $kind clock_trim_${round}_[incr index]
+        add_element $kind clock_trim_${pass}_${round}_[incr index]
     }
 }
 foreach name $slices count $pins {
     for {} {$count > 0} {incr count -1} {
-        add_element pin clock_trim_${round}_[incr index] $name
+        add_element pin clock_trim_${pass}_${round}_[incr index] $name
     }
 }
 set resized {}
@@ -420,6 +425,6 @@ foreach inst $pin_buffers master $masters from $original {
     }
 }
 eco_finish [dict create buffers [llength $trim_cells] cells $trim_cells nets $trim_nets skipped {}] $resized {} \
-    $reports/clock_trim_${round}_congestion.rpt $build_dir/eco_reroute.txt
+    $reports/clock_trim_${pass}_${round}_congestion.rpt $build_dir/eco_reroute.txt
 check_supplies 0
 write_db $build_dir/eco_edit.odb

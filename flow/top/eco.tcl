@@ -9,10 +9,11 @@ source flow/common/names.tcl
 source flow/common/eco.tcl
 source flow/top/eco_load.tcl
 
-# the routed top after the clock trim (flow/top/clock_trim.tcl)
-load_routed_top constraints/macsec_top_flow.sdc trim
+# The ECO's first session, setup repair on the routed top (eco.odb, a copy of route.odb, with
+# its extraction). The clock trim and hold repair come after it, in flow/common/eco.sh's order.
+load_routed_top constraints/macsec_top_flow.sdc eco
 set block [ord::get_db_block]
-set masters_before [eco_begin $build_dir/trim.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
+set masters_before [eco_begin $build_dir/eco.spef $min_routing_layer-$max_routing_layer $route_clock_layers $route_layer_adjustments]
 
 set reports $build_dir/reports
 write_report $reports/eco_before.rpt {
@@ -21,8 +22,9 @@ write_report $reports/eco_before.rpt {
     report_checks -path_delay max -corner slow -group_path_count 20 -format end
 }
 
-# The tree's buffers and inverters keep their masters, as in the route stage's repair, since
-# the slices' balance against the top's registers rests on them.
+# The tree's buffers and inverters keep their masters in setup repair, as in the route stage's
+# repair; only the clock's own slew repair (flow/common/eco_clock.tcl), ahead of the trim,
+# changes them.
 set clock_cells {}
 foreach net [sta::find_all_clk_nets] {
     foreach iterm [$net getITerms] {
@@ -93,39 +95,12 @@ eco_setup_sizing $eco_setup_keep $eco_setup_margin $dont_use
 unset_dont_touch [get_cells $clock_cells]
 lassign [eco_changed_masters $masters_before] swaps resized
 
-# Clock nets whose sinks see a slow edge are routed again, and their registers get no hold
-# buffers in this round.
-set strayed [eco_strayed_clock_nets $eco_clock_slew_limit]
-set strayed_names {}
-foreach entry $strayed {
-    dict set strayed_names [[lindex $entry 0] getName] 1
-}
-
-# Buffers in front of a slice's pin stand at the pin, on the slice's edge.
-set hold [eco_hold_buffers $eco_hold_margin $eco_hold_buffer $eco_hold_buffer_delay $eco_hold_buffer_delay_slow \
-    $strayed_names 1 $eco_hold_window_buffer]
-# the TAP's endpoints that sign-off's tck modes time apart, listed by eco_tap.tcl
-set channel [open $build_dir/eco_tap.txt]
-foreach line [split [string trim [read $channel]] \n] {
-    if {$line eq ""} continue
-    lassign $line name count
-    set pin [eco_pin $name]
-    if {$pin eq ""} {
-        error "eco_tap.txt names $name, which is no pin"
-    }
-    set hold [eco_insert_chain $hold [sta::sta_to_db_pin $pin] $count $eco_hold_buffer 1]
-    dict lappend hold skipped "$name ($count buffers for sign-off's tck modes)"
-}
-close $channel
-eco_mark_for_reroute [lmap entry $strayed {lindex $entry 0}]
-
-dict set hold cells [concat [dict get $hold cells] $split_cells]
-dict set hold nets [concat [dict get $hold nets] $split_nets]
-eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold $strayed
+set hold [dict create buffers 0 cells $split_cells nets $split_nets skipped {}]
+eco_write_changes $reports/eco_changes.rpt $eco_slew_limit $drive_steps $slew_left $swaps $resized $hold {}
 set channel [open $reports/eco_changes.rpt a]
 puts $channel "long nets split at the strongest drive: [llength $split_cells]"
 close $channel
-eco_finish $hold $resized $strayed $reports/eco_congestion.rpt $build_dir/eco_reroute.txt
+eco_finish $hold $resized {} $reports/eco_congestion.rpt $build_dir/eco_reroute.txt
 
 check_supplies 0
 write_db $build_dir/eco_edit.odb

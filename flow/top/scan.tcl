@@ -220,6 +220,25 @@ while {$lead < [llength $order] - 1 && [start_excluded [lindex $order $lead 0]]}
 }
 set order [concat [list [lindex $order $lead]] [lrange $order 0 [expr {$lead - 1}]] [lrange $order [expr {$lead + 1}] end]]
 
+# The last chain's top segment ends on the order's last register, which feeds the crossing latch
+# at the first slice's scan_in pin, and no TAP register may end it. In relayout-3 and relayout-4
+# the snake ended on the TAP (u_test_access.dr_shift[48]), whose path into scan_lockup_7_319
+# took eleven buffers (418 ps) and missed setup at SS in capture by 57.5 ps with the latch at its
+# borrowing limit. The TAP's registers at the order's end move to the start of the first chain,
+# beside the TAP's others, so that the last chain ends on a core register, as the other chains'
+# segments do.
+set tail [llength $order]
+while {$tail > 1 && [matches_any [lindex $order [expr {$tail - 1}] 0] $scan_segment_end_exclusions]} {
+    incr tail -1
+}
+if {$tail < [llength $order]} {
+    puts "scan: [expr {[llength $order] - $tail}] registers of the order's end moved to the first chain's start"
+    set order [concat [lrange $order 0 0] [lrange $order $tail end] [lrange $order 1 [expr {$tail - 1}]]]
+}
+if {[excluded [lindex $order end 0]]} {
+    error "the order ends on [plain [[lindex $order end 0] getName]], a synchronizer's first stage"
+}
+
 # Two cuts that move apart can take a segment past the balance limit, so the window narrows
 # until the segments meet it.
 for {set window [expr {int($scan_balance * [llength $order] / $scan_chains / 2) - 1}]} {$window >= 0} {incr window -1} {

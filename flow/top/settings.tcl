@@ -113,6 +113,9 @@ set scan_chain_end_exclusions {*.meta*}
 # The TAP's registers run on tck in the functional modes, where a scan input at the head of a
 # chain would make one of them a port register of the TAP's clock, so no chain starts there.
 set scan_chain_start_exclusions {u_test_access.*}
+# registers that end no chain's top segment, whose last register feeds the crossing latch at the
+# first slice's pin
+set scan_segment_end_exclusions {u_test_access.*}
 
 # clock tree
 set cts_wire_layer M5
@@ -175,7 +178,7 @@ set final_slice_source build/macsec_slice/final.odb
 set final_slice_spef build/macsec_slice/final.spef
 set final_slice_views_dir build/macsec_top/slice_final
 
-# Clock trim of the routed top ahead of its ECO (flow/top/clock_trim.tcl): the slices' mean
+# Clock trim of the routed top in its ECO (flow/top/clock_trim.tcl): the slices' mean
 # register arrival against the top's registers' mean, at slow and fast, within the tolerance
 # (ps), in at most the given rounds of edits. Specification, Clocking bounds the offset at 5 ps;
 # the other half is left to the difference between the flow's extraction and sign-off's. A
@@ -183,14 +186,16 @@ set final_slice_views_dir build/macsec_top/slice_final
 # does, and a wire pair's two buffers the trunk step between them and then that tree; the head
 # buffer drives one buffer of the slices' trunk and the pin buffer one slice's pin buffer. Their
 # kinds keep different shares of their slow delay at fast, so that a mix meets both corners.
-set top_trim_tolerance 2.5
-set top_trim_rounds 2
-set top_trim_common_limit 6
-set top_trim_pin_limit 4
-set top_trim_register_buffer BUFx12_ASAP7_75t_L
-set top_trim_wire_buffer BUFx16f_ASAP7_75t_SL
-set top_trim_slice_buffer BUFx2_ASAP7_75t_R
-set top_trim_pin_buffer BUFx4_ASAP7_75t_L
+# The register-side buffer drives the registers' tree's first level: a BUFx12 there left 65.6 ps
+# of slew at its loads in relayout-4, over the ECO's clock slew limit of 60 ps.
+set eco_trim_tolerance 2.5
+set eco_trim_rounds 2
+set eco_trim_common_limit 6
+set eco_trim_pin_limit 4
+set eco_trim_register_buffer BUFx16f_ASAP7_75t_L
+set eco_trim_wire_buffer BUFx16f_ASAP7_75t_SL
+set eco_trim_slice_buffer BUFx2_ASAP7_75t_R
+set eco_trim_pin_buffer BUFx4_ASAP7_75t_L
 
 # timing ECO on the routed top, from its extracted parasitics and the routed slice's views
 # Sign-off's slew limit is 320 ps at the slow corner, and drivers over 260 ps go one step up.
