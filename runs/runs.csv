@@ -85,3 +85,4 @@ relayout-3,macsec_top,signoff,-42.6,-237,4.5,0,0,,21515
 relayout-4,macsec_slice,signoff,23.0,0,4.3,0,0,4644,20540
 relayout-4,macsec_top,signoff,-57.5,-57,-5.5,0,0,,21515
 mutant-survivors-3,both,mutants,,,,,,,
+relayout-5,macsec_slice,signoff,20.9,0,5.3,0,0,4642,20540
