@@ -7,7 +7,7 @@ Both levels laid out again after relayout-4 (``runs/relayout-4.rst``), with two 
 * The top's scan order moves the TAP's registers at its end to the first chain's start, so that chain 7's top segment ends on a core register (``scan_segment_end_exclusions``).
 
 It ran as one ``make signoff`` with its default thread counts in a clean clone of ``32300c6`` (``/work/rel10``), with ``build/`` linked to an empty cache folder, from 22:25:42 UTC on 2026-12-31; the clone stayed at that commit.
-The run did not finish within the session: the slice was laid out and signed off, and the top's ECO was still in its clock slew repair's second routing at 03:50 UTC, 5 h 24 min in, when this record was written, so the top has no final layout, sign-off, clock tree check or flat timing from this run.
+The run did not finish within the session: the slice was laid out and signed off, and at 05:20 UTC, 6 h 54 min in, when this record was last written, the top's ECO was routing its trim's first round, with hold repair, the clock check, the final stage and the top's sign-off still to come, so the top has no final layout, sign-off, clock tree check or flat timing from this run.
 
 
 Clock check, seen to fail on a bad input
@@ -59,8 +59,17 @@ The ECO, as far as it went (times UTC on 2027-01-01):
    02:48  routing, 46 min
    03:37  clock slew repair, round 2: 4 nets over 60 ps
             clknet_1_0_0__19495_ 90.6 ps and clknet_1_1_0__19495_ 68.6 ps, left (routed again in round 1, unchanged)
-            net16743 61.6 ps and net16754 60.2 ps at BUFx16f_SL, the strongest master, routed again
-   03:40  routing
+            net16743 61.6 ps and net16754 60.2 ps at BUFx16f_SL, past the drive steps' last f master, routed again
+   03:40  routing, 46 min
+   04:27  clock slew repair, round 3: the same 4 nets, each routed again once and left
+          (net16743 61.6 ps and net16754 60.2 ps, unchanged by their reroute)
+   04:29  trim, pass 1, round 1: its slew repair found the same 4 nets and left them; measured
+          on the extraction, each slice's mean against the top's registers' mean (slow/fast, ps):
+            u_slice_0 -6.4/+1.1   u_slice_1 -2.0/+5.2   u_slice_2 -4.6/+4.7   u_slice_3 -4.9/+4.3
+            u_slice_4 -7.4/+0.6   u_slice_5 -1.8/+5.7   u_slice_6 -5.9/+3.6   u_slice_7 -5.8/+4.0
+          worst 7.4 ps against the tolerance of 2.5; chosen 5 register-side buffers, 2 head
+          buffers and 2 pin buffers a slice, 2.1 ps worst predicted
+   04:42  routing of the trim's edits, still running at 05:20
 
 Each detailed routing of the top's ECO takes 45 to 50 minutes here, 23 of them in the router's first pass over the whole die.
 The new order routes the top after setup repair, after each round of the clock's slew repair that edits, after each trim round that edits and after hold repair, against three routings (two trim rounds and the edits) and its slew rounds in relayout-4's ECO, and with the rest of the run it does not fit in a session.
@@ -69,7 +78,8 @@ Reading
 -------
 
 The slice's ECO ran in the new order and its clock check passed in the first pass, so at the slice no clock net changed after hold repair, and the router's repair of the hold buffers' wires touched no clock wire.
-At the top the order has not yet been seen through: the trim, hold repair and the clock check had not run.
-The top's first-level register nets ``clknet_1_0_0__19495_`` and ``clknet_1_1_0__19495_``, which relayout-4's ECO routed again after hold repair at 69.6 and 67.8 ps, read 90.6 and 68.6 ps after setup repair here, and routing them again left them as they were; their driver could not go up, so neither mend of the clock's slew repair serves them, and splitting their loads is the mend they need.
+At the top the order has not been seen through: the trim measured once and its first edits were being routed; hold repair and the clock check had not run.
+The trim's first measurement, on the clock as the slew repair left it, read the slices -1.8 to -7.4 ps off at slow and +0.6 to +5.7 ps at fast: the slow and fast corners disagree in sign, so no common element serves both, which the trim's choice answers with register-side and head buffers together, whose shares of their slow delay at fast differ.
+The top's first-level register nets ``clknet_1_0_0__19495_`` and ``clknet_1_1_0__19495_``, which relayout-4's ECO routed again after hold repair at 69.6 and 67.8 ps, read 90.6 and 68.6 ps after setup repair here, and routing them again left them as they were; their driver is the tree's BUFx24, the strongest master, with two loads (clock split buffers) at the end of a long wire, so neither mend of the clock's slew repair serves them, and a buffer along that wire is the mend they need. The same holds for net16743 and net16754, each driven by a BUFx16f_SL after round 1 took it up, which their reroutes left at 61.6 and 60.2 ps.
 
 Next, not made: fewer routings of the top's ECO (the clock's slew repair edited in the setup session, sharing its routing; a split of a clock net's loads where the driver is at its strongest, in place of a reroute that does not change it), so that one ``make signoff`` fits in a session; then the same layout again.
